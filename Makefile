@@ -95,6 +95,6 @@ routed-checks: final
 # The whole run takes hours. Its verdict is the log's last line, and only the own checks stop make.
 signoff: views
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 6 | tee build/signoff/lamu_isp.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record | tee build/signoff/lamu_isp.log
 	$(MAKE) routed-checks clock-report fourstate power-sources
 	tail -n 1 build/signoff/lamu_isp.log

@@ -143,7 +143,10 @@ as the SoC's bump array would feed it, and is held to 3% of the supply on each r
 covers the block alone, from the feed points down to the cells. The SoC's drop from the bumps to
 those points adds to it, so the SoC must budget the block's measured drop as the block's share and
 keep its own grid within what remains of the SoC's limit. The analysis holds only where the SoC
-feeds each rail over the block at least as densely as a 50 um pitch.
+feeds each rail over the block at least as densely as a 50 um pitch, with each bump landing on the
+block's M9 straps over a pad of at least 16 um. The bump array was placed symmetrically on the die
+for the analysis (see *Lamu-ISP Specification*, section Power grid and IR drop). Another phase of
+the array moves the worst point, and the SoC must then repeat the analysis.
 
 Figures
 =======

@@ -335,11 +335,14 @@ Register port
 =============
 
 A host starts an access by raising ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and
-holds them until it samples ``reg_ack`` high. The block samples ``reg_req`` at each rising edge of
+holds them until it samples ``reg_ack`` high. An access ends at the rising edge of ``reg_clk`` at
+which ``reg_req`` and ``reg_ack`` are both high. The block samples ``reg_req`` at each rising edge of
 ``reg_clk``. For an access that is not held, ``reg_ack`` is high in the cycle after the one in which
 the request is first sampled, and for exactly one cycle. ``reg_rdata`` carries the read data in that
 cycle, and is 0 for a write and whenever ``reg_ack`` is low. A request that is still high in the
-cycle after ``reg_ack`` is a new access, so back-to-back accesses take two cycles each.
+cycle after ``reg_ack`` is a new access, so back-to-back accesses take two cycles each. The host
+either lowers ``reg_req`` after the edge that ends an access or presents its next access at once.
+A request held one cycle too long is served again, which matters for W1C and W1S writes.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +557,10 @@ act, reads 0).
 The phase p of a pixel at frame column x and row y is 2 (y mod 2) + (x mod 2), for p from 0 to
 3. The configuration registers are those from 0x010 to 0x05C. Software keeps WIDTH and HEIGHT even
 and at least 8, addresses and strides multiples of 64 bytes, and each stride at least twice the
-width in bytes. Other values are not supported.
+width in bytes. The source and destination frames must not overlap in memory. The block reads a
+tile's halo rows after it may have written the tile above, so an overlapping destination would
+feed filtered pixels back into the filter, and the output is then undefined. Other values are not
+supported.
 
 Frames in memory
 ================
@@ -568,8 +574,8 @@ Filter lanes.
 START and BUSY
 ==============
 
-A write to CTRL with bit 0 set is a START. It is accepted when BUSY reads 0, no capture is pending,
-and the core has not been seen in reset during the last two ``reg_clk`` cycles. Otherwise it sets
+A write to CTRL with bit 0 set is a START. It is accepted when BUSY reads 0 and the core has not
+been seen in reset during the last two ``reg_clk`` cycles. Otherwise it sets
 START_IGNORED and does nothing else. A write to CTRL updates IRQ_ENABLE in either case.
 
 An accepted START sends a start event to the core and begins the capture wait. The core copies the
@@ -578,9 +584,11 @@ acknowledge. The register side ends the wait when it sees the acknowledge. Write
 configuration registers are held during the wait, so the core copies the values written before the
 START.
 
-BUSY is the core's busy level seen through a synchronizer, and it is not a stored bit. It reads 1
-no later than the capture acknowledge is seen, so once a held configuration write has been
-acknowledged BUSY reads 1. It reads 0 while the register side sees the core in reset.
+BUSY is 1 while a capture is pending or the core's busy level, seen through a synchronizer, is 1.
+It reads 1 from the ``reg_clk`` edge at which a START is accepted, so a STATUS read right after
+the START already shows it. The core's level is 1 no later than the capture acknowledge is seen,
+so BUSY stays 1 without a gap until the frame ends. BUSY reads 0 while the register side sees the
+core in reset, because that reset also ends the capture wait.
 
 DONE, errors and IRQ
 ====================
@@ -636,12 +644,16 @@ Every request uses ID 0, and BID is not checked. BREADY is high whenever the cor
 Resets
 ======
 
-Each reset pin is asynchronous and passes a two-stage synchronizer in its own domain. A domain
-enters reset at the third rising edge of its clock after its pin falls, and leaves it at the third
-after the pin rises, or at the fourth when the pin changes close to an edge. Both clocks must run
-during a reset. ``rst_n`` is held low for at least 16 ``clk`` cycles (three ``reg_clk`` periods), and
-``reg_rst_n`` for at least three ``reg_clk`` cycles, so that the other domain sees every reset. No
-port accepts a transfer while the logic behind it is in reset.
+Each reset pin is asynchronous and passes a two-stage synchronizer in its own domain. The register
+domain enters reset at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and leaves it
+at the third after the pin rises, or at the fourth when the pin changes close to an edge. Behind
+its synchronizer the core reset is stretched, so the core stays in reset for at least 32 ``clk``
+cycles however short the pulse on ``rst_n``, and the register side always sees it. The core enters
+reset at the fourth rising edge of ``clk`` after ``rst_n`` falls and leaves it at the 35th after the
+pin rises, or one edge later when the pin changes close to an edge. A pulse on ``rst_n`` shorter
+than one ``clk`` period may be missed, and then has no effect. Both clocks must run during a reset,
+and ``reg_rst_n`` is held low for at least one ``reg_clk`` cycle. No port accepts a transfer while
+the logic behind it is in reset.
 
 A reset of ``clk`` alone:
 
@@ -683,10 +695,10 @@ Requests that meet
      - the bit stays set
    * - a STATUS read in the cycle of a set event
      - the read shows the bit set
-   * - START while BUSY reads 1
+   * - START while BUSY reads 1, a capture wait included
      - ignored, START_IGNORED set
-   * - START while a capture is pending
-     - ignored, START_IGNORED set
+   * - STATUS read right after an accepted START
+     - BUSY reads 1
    * - START while the core is seen in reset, or within two ``reg_clk`` cycles of its end
      - ignored, START_IGNORED set
    * - configuration write during the capture wait
@@ -704,6 +716,12 @@ Requests that meet
      - DONE may or may not be set
    * - a frame ends while the register side is in reset
      - DONE is not set
+   * - ``reg_req`` still high in the cycle after ``reg_ack``
+     - a new access, served again in full
+   * - a ``clk`` reset pulse of one cycle
+     - the core is reset for at least 32 cycles, and the register side sees it
+   * - source and destination frames that overlap
+     - not supported, the output is undefined
    * - W beats before, with or after their AW
      - order free
    * - an error response on the frame's last write response

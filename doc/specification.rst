@@ -344,7 +344,9 @@ modes.
 Every flip-flop is rising-edge and has no asynchronous reset. Each domain has an active-low reset
 pin, ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``. The pin is asynchronous and passes a
 two-stage synchronizer in its own domain, and every flip-flop that needs a reset takes the
-synchronized reset synchronously. Wide data registers (pixel pipelines, payloads) have no reset.
+synchronized reset synchronously. The core reset is stretched behind its synchronizer to at least
+32 ``clk`` cycles (about six ``reg_clk`` cycles), so that the register side sees every core reset,
+however short the pulse on ``rst_n``. Wide data registers (pixel pipelines, payloads) have no reset.
 ``rst_n`` is also the reset of the AXI interface. What a reset of either domain alone does is given
 in *Lamu-ISP Interface*, section Resets.
 
@@ -560,10 +562,50 @@ The standard-cell rails are on M1 and M2. Straps run vertically on M5, horizonta
 vertically on M7, and M8 and M9 carry a power mesh. Every macro has M5 straps joined to its M4
 supply pins.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, 4.32 um over the macros
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical straps
+   * - M8
+     - 1.8
+     - 5.6
+     - horizontal mesh, power only
+   * - M9
+     - 1.8
+     - 5.6
+     - vertical mesh, power only
+
+The pitch is that of one rail, and the VDD and VSS straps of a layer alternate. On M8 and M9 the
+straps are as wide as the deck allows (2 um) less a margin, at the 1 um spacing that wide metal
+needs, so that each rail covers about a third of both layers.
+
 The static IR-drop analysis uses the workload's activity and assumes 3 mW for each 128 x 64 macro
 and 6 mW for the 256 x 128 macro, 45 mW in all. These macro powers are estimates. Each rail is fed
 at points on its M9 straps 50 um apart, as the SoC's bump array would feed it, and not at every
-strap. The limit is a drop of 3% of the supply on each rail. The macros alone come to about
+strap. The analysis places the bump array symmetrically on the die: two rows at the centre line
+plus and minus 25 um, and columns every 25 um from the centre, VDD and VSS in turn, with VDD on
+the centre column. Each bump is taken as a 16 um pad that lands on every strap of its rail under
+it, which gives 10 VDD and 8 VSS bumps. The limit is a drop of 3% of the supply on each rail. The macros alone come to about
 1.7 W/mm2 over the core, before the logic's own power, so the mesh is carried up to M9 to keep the
 drop between feed points within the limit.
 

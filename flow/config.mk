@@ -31,4 +31,5 @@ include $(PROJECT_FLOW)/floorplan.mk
 include $(PROJECT_FLOW)/place.mk
 include $(PROJECT_FLOW)/cts.mk
 include $(PROJECT_FLOW)/route.mk
+include $(PROJECT_FLOW)/eco.mk
 include $(PROJECT_FLOW)/final.mk

@@ -22,6 +22,7 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk outline.tcl 
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk scan_stitch.tcl repair_cells.tcl connect_supplies.tcl)
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk clock_tree.tcl sram_clocks.tcl clock_tree_repair.tcl)
 FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl)
+FLOW_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.mk eco.tcl)
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk final_layers.tcl final_timing.tcl)
 flow_key = $(shell (echo $(1); cat $(2)) | sha1sum | cut -c1-16)
 FLOW_SYNTH_KEY := $(call flow_key,,$(FLOW_SYNTH_INPUTS))
@@ -29,14 +30,16 @@ FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY),$(FLOW_FLOORPLAN_INPUTS)
 FLOW_PLACE_KEY := $(call flow_key,$(FLOW_FLOORPLAN_KEY),$(FLOW_PLACE_INPUTS))
 FLOW_CTS_KEY := $(call flow_key,$(FLOW_PLACE_KEY),$(FLOW_CTS_INPUTS))
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_CTS_KEY),$(FLOW_ROUTE_INPUTS))
-FLOW_FINAL_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_FINAL_INPUTS))
+FLOW_ECO_KEY := $(call flow_key,$(FLOW_ROUTE_KEY),$(FLOW_ECO_INPUTS))
+FLOW_FINAL_KEY := $(call flow_key,$(FLOW_ECO_KEY),$(FLOW_FINAL_INPUTS))
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY)
 place: $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY)
 cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
 route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+eco: $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY)
 final: $(FLOW_STAMPS)/final-$(FLOW_FINAL_KEY)
 
 $(FLOW_CELLS): $(FLOW_ROOT)/flow/cell_list.tcl
@@ -65,18 +68,25 @@ $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY): $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLA
 	touch $@
 
 $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY): $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY)
-	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/cts-* $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(FLOW_ORFS) clean_cts clean_route clean_finish
 	$(FLOW_ORFS) do-cts
 	touch $@
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
-	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/final-*
+	rm -f $(FLOW_STAMPS)/route-* $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(FLOW_ORFS) clean_route clean_finish
 	$(FLOW_ORFS) do-route
 	touch $@
 
-$(FLOW_STAMPS)/final-$(FLOW_FINAL_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+# the ECO round starts again from the filled routed database and writes 5_route.odb
+$(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
+	$(FLOW_ORFS) clean_finish
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(FLOW_STAMPS)/final-$(FLOW_FINAL_KEY): $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(FLOW_ORFS) clean_finish
 	$(FLOW_ORFS) do-finish

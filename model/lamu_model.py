@@ -90,6 +90,19 @@ def check_geometry(width, height):
         raise ValueError("frame must be even and at least 8 x 8, got %d x %d" % (width, height))
 
 
+def frame_rows(width, height, address, stride):
+    return [(address + y * stride, address + y * stride + 2 * width) for y in range(height)]
+
+
+def check_frames(width, height, source, source_stride, destination, destination_stride):
+    # overlapping frames give an undefined output, so the model refuses them
+    rows = sorted(frame_rows(width, height, source, source_stride) +
+                  frame_rows(width, height, destination, destination_stride))
+    for (start, end), (next_start, _) in zip(rows, rows[1:]):
+        if next_start < end:
+            raise ValueError("source and destination frames overlap at 0x%x" % next_start)
+
+
 # registers
 
 def coefficient_words(kernel):
@@ -299,6 +312,16 @@ def self_test():
         for beat in range(beats):
             if not may_read(start + BEAT_BYTES * beat, 200, 72, 0xF40, 448):
                 failures.append("planned read at %x outside the frame" % (start + BEAT_BYTES * beat))
+
+    # overlapping frames
+    check_frames(200, 72, 0x10000, 512, 0x10000 + 72 * 512, 512)
+    check_frames(200, 72, 0x10000, 1024, 0x10000 + 512, 1024)
+    for name, destination in (("in place", 0x10000), ("last row", 0x10000 + 71 * 512 + 384)):
+        try:
+            check_frames(200, 72, 0x10000, 512, destination, 512)
+            failures.append("%s frames accepted" % name)
+        except ValueError:
+            pass
 
     for failure in failures:
         print("FAIL " + failure)

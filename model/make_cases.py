@@ -75,6 +75,7 @@ def source_padding(row, index):
 
 def write_case(name, frame, width, height, source, source_stride, destination, destination_stride,
                threshold, kernels, requirements=None):
+    model.check_frames(width, height, source, source_stride, destination, destination_stride)
     statistics = []
     output = model.filter_frame(frame, width, height, threshold, kernels, statistics)
     check_requirements(name, statistics, requirements or {})

@@ -69,14 +69,34 @@ module lamu_isp #(
   assign scan_out = 16'd0;
 
   // reset synchronizers
+  wire reset_pin_n;
   wire reset_n;
   wire reg_reset_n;
 
   lamu_synchronizer u_reset_sync (
     .clk     (clk),
     .data_in (rst_n),
-    .data_out(reset_n)
+    .data_out(reset_pin_n)
   );
+
+  // core reset stretch
+  // the core stays in reset for at least 32 cycles however short the pin's pulse, so that
+  // the register side, which samples the core reset at reg_clk, always sees it
+  reg [4:0] reset_count;
+  reg       core_reset_n;
+
+  always @(posedge clk) begin
+    if (!reset_pin_n) begin
+      reset_count <= 5'd0;
+      core_reset_n <= 1'b0;
+    end else begin
+      if (!core_reset_n)
+        reset_count <= reset_count + 5'd1;
+      core_reset_n <= core_reset_n | (reset_count == 5'd31);
+    end
+  end
+
+  assign reset_n = core_reset_n;
 
   lamu_synchronizer u_reg_reset_sync (
     .clk     (reg_clk),

@@ -316,7 +316,7 @@ module lamu_register_file (
       case (word)
         5'd0:    read_data = IDENTIFIER;
         5'd1:    read_data = {30'd0, irq_enable, 1'b0};
-        5'd2:    read_data = {27'd0, start_ignored | start_ignored_set, write_error | write_error_event, read_error | read_error_event, done | done_event, busy_status};
+        5'd2:    read_data = {27'd0, start_ignored | start_ignored_set, write_error | write_error_event, read_error | read_error_event, done | done_event, busy_status | capture_pending};
         5'd4:    read_data = {16'd0, width};
         5'd5:    read_data = {16'd0, height};
         5'd6:    read_data = {src_addr_low, 6'd0};

@@ -82,7 +82,7 @@ reason = "the register reset pin is asynchronous and meets only its two-stage sy
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_reg_reset_sync.stage2", "u_reset_sync.stage2"]
+from = ["u_reg_reset_sync.stage2", "core_reset_n"]
 reason = "each domain's synchronized reset crosses into the other domain as a level through a two-stage synchronizer"
 
 [[crossing]]
