@@ -1,5 +1,5 @@
 # routed database ECO
-# Slack after the round is read on the extracted database, which is what sign-off reads, so the
-# margins cover only the rerouting of the changed nets.
-export ECO_SETUP_MARGIN = 4
-export ECO_HOLD_MARGIN = 4
+# Repair reads the extracted routed database, as sign-off does, and the margins cover the change
+# that routing every net again brings (a few picoseconds).
+export ECO_SETUP_MARGIN = 8
+export ECO_HOLD_MARGIN = 6

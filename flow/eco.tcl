@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] repair_cells.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] global_route.tcl]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set block [ord::get_db_block]
 
 # extracted timing before the round
@@ -35,50 +38,30 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
 
-# nets of new, resized or moved cells lose their wires
-set reroute [dict create]
+# count of the cells that the round added, resized or moved
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "eco: $changed cells added, resized or moved"
+
+# Detailed routing on a routed database routes every net again and leaves the old wires in
+# place, so every signal wire is removed and the nets are routed again from the guides.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
-
-# so do the nets at the markers that detailed routing left
-set markers [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {[file exists $markers]} {
-  set report [open $markers]
-  foreach line [split [read $report] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        puts stderr "eco: marker net $name not found"
-        exit 1
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  close $report
-}
-
-puts "eco: [dict size $reroute] nets rerouted"
-dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr nets
   }
 }
+puts "eco: wires of $nets nets removed"
 
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
