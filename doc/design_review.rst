@@ -123,3 +123,61 @@ through against the latency rule (the assertion in the RTL reports 10 edges on e
 fails when its bound is lowered to 9) and against throughput (the lane never stalls, so the tile
 time stays at 543 cycles). No further stage can be added to the path from the tile-buffer read to
 the write-back buffer.
+
+Second review
+-------------
+
+A second reading of the specification against the requirements raised six more cases. Each was
+given a directed test or a check and run on the design as it then stood. Two needed RTL changes,
+two were already handled, and two were settled in *Lamu-ISP Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 14 28 22
+
+   * - No.
+     - Case
+     - Outcome
+     - Design
+     - Covered by
+   * - 13
+     - Two error responses on adjacent beats could toggle the error crossing twice between two
+       ``reg_clk`` edges and cancel, and an error on the frame's last write response could be seen
+       a cycle after DONE.
+     - already handled
+     - The core merges error beats and sends an error event at most once every 16 ``clk``
+       cycles, and sends the done event only after every pending error event.
+     - stalls (two error beats in adjacent cycles; an error on the last write response, with STATUS read back to back until DONE)
+   * - 14
+     - A ``clk`` reset of four cycles could end before ``reg_clk`` sampled it. A START sent into
+       it was lost, the capture wait never ended and ``reg_ack`` stayed low.
+     - fixed
+     - The core reset is stretched behind its synchronizer to at least 32 ``clk`` cycles, about
+       six ``reg_clk`` cycles, however short the pulse on ``rst_n``.
+     - resets (a one-cycle ``rst_n`` pulse in the capture wait, and one while idle with the done toggle at 1)
+   * - 15
+     - A 40 ps delay of each SRAM clock would add to its input hold requirement.
+     - already handled
+     - The SRAM clocks lead their flip-flops by about 40 ps (finding 12).
+     - ``scripts/clock_report.tcl``, SRAM clock lead at SS and FF, and hold at FF in sign-off
+   * - 16
+     - BUSY read 0 for two or three ``reg_clk`` cycles after an accepted START, so a driver
+       polling BUSY could take the frame as finished.
+     - fixed
+     - BUSY is 1 while a capture is pending or the core's synchronized busy level is 1. A START
+       is accepted only with BUSY at 0.
+     - registers (START, STATUS and a second START back to back, then BUSY polled until DONE)
+   * - 17
+     - With DST_ADDR = SRC_ADDR the halo rows of a tile may already be filtered, depending on the
+       frame width.
+     - settled
+     - Source and destination frames must not overlap. The output is then undefined, and the
+       reference model refuses such a configuration.
+     - model self-test (an in-place and an overlapping frame are refused)
+   * - 18
+     - The register port did not say when an access ends, so a host could hold ``reg_req`` for a
+       second access or lower it a cycle late.
+     - settled
+     - An access ends at the edge at which ``reg_req`` and ``reg_ack`` are both high, and a request
+       still high after it is a new access.
+     - registers (``reg_req`` held over 18 accesses, a W1C repeated by a late request, a four-phase host)

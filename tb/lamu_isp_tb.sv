@@ -177,14 +177,67 @@ module lamu_isp_tb;
     end
   end
 
+  localparam real REGISTER_PERIOD = 5.0;
+
   initial begin
     #1.3;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever #(REGISTER_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
   int cycle = 0;
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // expected core reset
+  // the core takes its reset at the fourth clk edge after rst_n falls and leaves it at the 35th
+  // after rst_n rises, so a pulse seen at one edge holds it for 32 edges; rst_n moves only on
+  // falling clk edges, which makes the first edge that sees it exact
+  logic [2:0] reset_pin_samples = 3'b000;
+  int reset_stretch = 31;
+  wire core_reset_expected = !reset_pin_samples[2] || reset_stretch != 0;
+
+  // the AXI slave is reset with the pin and stays so while the core is in reset
+  wire axi_reset = !rst_n || reset_pin_samples != 3'b111 || reset_stretch != 0;
+
+  always @(posedge clk) begin
+    reset_pin_samples <= {reset_pin_samples[1:0], rst_n};
+    if (!reset_pin_samples[2])
+      reset_stretch <= 31;
+    else if (reset_stretch != 0)
+      reset_stretch <= reset_stretch - 1;
+  end
+
+  // reset pin drivers
+  // a process woken by a rising edge can move a signal before or after the design samples it at
+  // that edge, so the reset pins change on falling edges, and the caller keeps its own timing
+  task automatic drive_core_reset(logic level);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = level;
+      end
+    join_none
+  endtask
+
+  task automatic drive_register_reset(logic level);
+    fork
+      begin
+        @(negedge reg_clk);
+        reg_rst_n = level;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_core_reset();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
 
   // verdict
   int errors = 0;
@@ -410,6 +463,7 @@ module lamu_isp_tb;
   int stall_cycles = 0;
   int stall_end = 0;
   int read_error_beats [$];
+  int write_error_responses [$];
 
   // traffic counters
   int read_bursts_accepted = 0;
@@ -421,6 +475,9 @@ module lamu_isp_tb;
   int write_errors_sent = 0;
   int page_splits = 0;
   longint previous_read_end = 0;
+  int read_error_cycles [$];
+  int read_error_numbers [$];
+  int write_error_positions [$];
 
   // read channel
   logic [39:0] read_address_queue [$];
@@ -460,7 +517,7 @@ module lamu_isp_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (axi_reset) begin
       read_address_queue.delete();
       read_length_queue.delete();
       read_ready_queue.delete();
@@ -474,8 +531,11 @@ module lamu_isp_tb;
 
       if (m_axi_rvalid && m_axi_rready) begin
         read_beats_returned++;
-        if (m_axi_rresp != 2'd0)
+        if (m_axi_rresp != 2'd0) begin
           read_errors_sent++;
+          read_error_cycles.push_back(cycle);
+          read_error_numbers.push_back(read_beats_returned - 1);
+        end
         if (read_beat == read_length_queue[0]) begin
           void'(read_address_queue.pop_front());
           void'(read_length_queue.pop_front());
@@ -595,6 +655,8 @@ module lamu_isp_tb;
     if (slot < 0)
       return;
     slot_responses[slot]++;
+    if (m_axi_bresp != 2'd0)
+      write_error_positions.push_back(slot_responses[slot]);
     tile = tile_of(slot, longint'(address));
     if (tile < 0 || tile >= MAX_TILES)
       return;
@@ -604,7 +666,7 @@ module lamu_isp_tb;
   endtask
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (axi_reset) begin
       write_address_queue.delete();
       write_length_queue.delete();
       write_data_queue.delete();
@@ -638,6 +700,8 @@ module lamu_isp_tb;
         m_axi_bvalid <= 1'b1;
         if (write_error_period != 0 && responses_returned % write_error_period == write_error_period - 1)
           m_axi_bresp <= 2'd2;
+        else if (write_error_responses.size() != 0 && responses_returned == write_error_responses[0])
+          m_axi_bresp <= 2'(2 + write_error_responses.pop_front() % 2);
         else
           m_axi_bresp <= 2'd0;
       end else begin
@@ -671,7 +735,7 @@ module lamu_isp_tb;
     write_payload = {m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awid, m_axi_awlock, m_axi_awcache, m_axi_awprot, m_axi_awqos};
     data_payload = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
 
-    if (rst_n && axi_was_live) begin
+    if (!axi_reset && axi_was_live) begin
       if (read_request_stalled && (!m_axi_arvalid || read_payload != read_request_payload))
         fail("read address channel changed while stalled");
       if (write_request_stalled && (!m_axi_awvalid || write_payload != write_request_payload))
@@ -680,7 +744,7 @@ module lamu_isp_tb;
         fail("write data channel changed while stalled");
     end
 
-    axi_was_live <= rst_n;
+    axi_was_live <= !axi_reset;
     read_request_stalled <= m_axi_arvalid && !m_axi_arready;
     write_request_stalled <= m_axi_awvalid && !m_axi_awready;
     write_data_stalled <= m_axi_wvalid && !m_axi_wready;
@@ -689,35 +753,58 @@ module lamu_isp_tb;
     write_data_payload <= data_payload;
   end
 
-  // quiet outputs during reset
-  int core_reset_edges = 0;
-  int register_reset_edges = 0;
+  // outputs against the expected core reset, one report per stretch in or out of reset
+  logic core_reset_previous = 1'b1;
+  logic core_report_sent = 1'b0;
+  int rready_low_run = 0;
+  int rready_low_last = 0;
+  realtime rready_rise_time = 0.0;
 
-  logic core_reset_noisy = 1'b0;
-  logic register_reset_noisy = 1'b0;
-
-  // one report per reset and output group
   always @(posedge clk) begin
-    if (rst_n) begin
-      core_reset_edges <= 0;
-      core_reset_noisy <= 1'b0;
-    end else begin
-      core_reset_edges <= core_reset_edges + 1;
-      if (core_reset_edges >= 4 && !core_reset_noisy) begin
-        if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready) begin
-          fail("AXI valid or ready output high during the clk reset");
-          core_reset_noisy <= 1'b1;
-        end
-        if (irq) begin
-          fail("irq high during the clk reset");
-          core_reset_noisy <= 1'b1;
-        end
+    if (cycle > 8 && !core_report_sent) begin
+      if (core_reset_previous && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || m_axi_rready || m_axi_bready || irq)) begin
+        fail($sformatf("clk reset: ARVALID %0d AWVALID %0d WVALID %0d RREADY %0d BREADY %0d irq %0d in the cycle after a reset edge",
+                       m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready, irq));
+        core_report_sent <= 1'b1;
+      end
+      if (!core_reset_previous && !(m_axi_rready && m_axi_bready)) begin
+        fail($sformatf("clk reset: RREADY %0d BREADY %0d in the cycle after an edge out of reset", m_axi_rready, m_axi_bready));
+        core_report_sent <= 1'b1;
+      end
+    end
+    if (core_reset_expected != core_reset_previous)
+      core_report_sent <= 1'b0;
+    core_reset_previous <= core_reset_expected;
+
+    if (cycle > 8) begin
+      if (!m_axi_rready) begin
+        rready_low_run <= rready_low_run + 1;
+      end else if (rready_low_run != 0) begin
+        rready_low_last <= rready_low_run;
+        rready_low_run <= 0;
+        rready_rise_time <= $realtime;
       end
     end
   end
 
   // register port rules
-  logic previous_ack = 1'b0;
+  // reg_ack in a cycle follows from the request sampled at the edge that starts the cycle, and the
+  // register domain takes its reset at the third edge after reg_rst_n changes
+  int register_reset_edges = 0;
+  logic register_reset_noisy = 1'b0;
+  logic [2:0] register_pin_samples = 3'b000;
+  int register_monitor_edges = 0;
+  logic register_reset_previous = 1'b1;
+  logic request_pending = 1'b0;
+  logic write_sampled = 1'b0;
+  logic [15:0] address_sampled = 16'h0;
+  logic ack_expected = 1'b0;
+  int register_acks = 0;
+  int request_low_edges = 0;
+
+  function automatic logic configuration_write(logic write, logic [15:0] address);
+    return write && address[15:7] == 9'd0 && address[6:2] >= 5'd4 && address[6:2] <= 5'd23;
+  endfunction
 
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
@@ -725,57 +812,136 @@ module lamu_isp_tb;
       register_reset_noisy <= 1'b0;
     end else begin
       register_reset_edges <= register_reset_edges + 1;
-      if (register_reset_edges >= 4 && reg_ack && !register_reset_noisy) begin
-        fail("reg_ack high during the reg_clk reset");
-        register_reset_noisy <= 1'b1;
-      end
       if (register_reset_edges >= 5 && irq && !register_reset_noisy) begin
         fail("irq high during the reg_clk reset");
         register_reset_noisy <= 1'b1;
       end
     end
 
-    // the first edges of a reset may still show the old state
-    if (reg_rst_n || register_reset_edges >= 4) begin
-      if (reg_ack && !reg_req)
-        fail("reg_ack without a request");
-      if (reg_ack && previous_ack)
-        fail("reg_ack high for two cycles");
-      if (reg_ack && reg_we && reg_rdata != 32'h0)
+    register_monitor_edges <= register_monitor_edges + 1;
+    if (register_monitor_edges > 4) begin
+      if (register_reset_previous) begin
+        if (reg_ack)
+          fail("reg_ack high in the cycle after a reg_clk edge in reset");
+      end else begin
+        if (reg_ack && !request_pending)
+          fail("reg_ack without a new request sampled at the edge before");
+        if (!reg_ack && ack_expected)
+          fail($sformatf("no reg_ack in the cycle after an access to %h was sampled (write %0d), which is never held",
+                         address_sampled, write_sampled));
+      end
+      if (!reg_ack && reg_rdata != 32'h0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack && write_sampled && reg_rdata != 32'h0)
         fail($sformatf("reg_rdata %h on a write acknowledge", reg_rdata));
+      if (reg_ack)
+        register_acks <= register_acks + 1;
     end
-    previous_ack <= reg_ack;
+    if (!reg_req)
+      request_low_edges <= request_low_edges + 1;
+
+    request_pending <= reg_req && !reg_ack && register_pin_samples[1];
+    ack_expected <= reg_req && !reg_ack && register_pin_samples[1] && !configuration_write(reg_we, reg_addr);
+    register_reset_previous <= !register_pin_samples[1];
+    write_sampled <= reg_we;
+    address_sampled <= reg_addr;
+    register_pin_samples <= {register_pin_samples[1:0], reg_rst_n};
+  end
+
+  // irq as seen at reg_clk edges
+  // irq follows DONE one reg_clk edge and three or four clk edges later, so it is first seen high
+  // two reg_clk edges after the edge that set DONE
+  int irq_rises = 0;
+  realtime irq_seen_time = 0.0;
+  logic irq_sampled = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (irq && !irq_sampled) begin
+      irq_rises <= irq_rises + 1;
+      irq_seen_time <= $realtime;
+    end
+    irq_sampled <= irq;
   end
 
   // register port driver
-  int accesses_issued = 0;
-  int accesses_done = 0;
-  int access_wait = 0;
-  logic [31:0] access_result = 32'h0;
+  // an access is presented on a falling edge and its acknowledge read on a falling edge; reg_req
+  // stays high through the rising edge that ends the acknowledge cycle and falls on the next
+  // falling edge unless the next access is presented there, so back-to-back accesses keep reg_req
+  // high and take two cycles each; a late host keeps reg_req high for one more cycle
+  localparam int ACCESS_IDLE = 0;
+  localparam int ACCESS_WAIT = 1;
+  localparam int ACCESS_HELD = 2;
+  localparam int ACCESS_AGAIN = 3;
 
-  always @(posedge reg_clk) begin
-    if (accesses_issued != accesses_done) begin
-      if (reg_ack) begin
-        access_result <= reg_rdata;
-        accesses_done <= accesses_done + 1;
-        access_wait <= 0;
-        reg_req <= 1'b0;
-        reg_we <= 1'b0;
-      end else if (access_wait > REGISTER_TIMEOUT) begin
-        fail($sformatf("no reg_ack for %s of %h", reg_we ? "write" : "read", reg_addr));
-        finish_bench();
-      end else begin
-        access_wait <= access_wait + 1;
+  logic access_write = 1'b0;
+  logic [15:0] access_address = 16'h0;
+  logic [31:0] access_data = 32'h0;
+  logic access_late = 1'b0;
+  int access_stage = ACCESS_IDLE;
+  int access_wait = 0;
+  logic release_pending = 1'b0;
+  int accesses_issued = 0;
+  int accesses_started = 0;
+  int accesses_done = 0;
+  logic [31:0] access_result = 32'h0;
+  realtime last_ack_time = 0.0;
+
+  function automatic int register_cycles(realtime later, realtime earlier);
+    return $rtoi((later - earlier) / REGISTER_PERIOD + 0.5);
+  endfunction
+
+  always @(negedge reg_clk) begin
+    case (access_stage)
+      ACCESS_IDLE: begin
+        if (accesses_issued != accesses_started) begin
+          accesses_started++;
+          reg_req = 1'b1;
+          reg_we = access_write;
+          reg_addr = access_address;
+          reg_wdata = access_data;
+          access_wait = 0;
+          access_stage = ACCESS_WAIT;
+        end else if (release_pending) begin
+          reg_req = 1'b0;
+          reg_we = 1'b0;
+        end
+        release_pending = 1'b0;
       end
-    end
+      ACCESS_WAIT: begin
+        if (reg_ack) begin
+          access_result = reg_rdata;
+          last_ack_time = $realtime;
+          if (access_late) begin
+            access_stage = ACCESS_HELD;
+          end else begin
+            release_pending = 1'b1;
+            access_stage = ACCESS_IDLE;
+            accesses_done++;
+          end
+        end else if (access_wait > REGISTER_TIMEOUT) begin
+          fail($sformatf("no reg_ack for %s of %h", reg_we ? "write" : "read", reg_addr));
+          finish_bench();
+        end else begin
+          access_wait++;
+        end
+      end
+      ACCESS_HELD:
+        access_stage = ACCESS_AGAIN;
+      default: begin
+        if (!reg_ack)
+          fail($sformatf("late host: no second reg_ack for the access to %h held one cycle too long", reg_addr));
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+        access_stage = ACCESS_IDLE;
+        accesses_done++;
+      end
+    endcase
   end
 
-  // a new request may follow in the cycle after an acknowledge
   task automatic register_access(logic write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    access_write = write;
+    access_address = address;
+    access_data = data;
     accesses_issued++;
     wait (accesses_done == accesses_issued);
     read_data = access_result;
@@ -816,6 +982,41 @@ module lamu_isp_tb;
     end
   endtask
 
+  // STATUS read back to back with reg_req held high, until a bit of stop_mask is set or for count reads
+  logic [31:0] status_trace [$];
+
+  task automatic poll_status(logic [31:0] stop_mask, int count, string what);
+    logic [31:0] status;
+    realtime previous;
+    int low_edges;
+    status_trace.delete();
+    for (int index = 0; index < count; index++) begin
+      register_read(ADDRESS_STATUS, status);
+      if (index == 0)
+        low_edges = request_low_edges;
+      else if (register_cycles(last_ack_time, previous) != 2)
+        fail($sformatf("%s: STATUS reads %0.1f ns apart, not back to back", what, last_ack_time - previous));
+      previous = last_ack_time;
+      status_trace.push_back(status);
+      if (status & stop_mask)
+        break;
+    end
+    if (request_low_edges != low_edges)
+      fail({what, ": reg_req fell between back-to-back STATUS reads"});
+    if (stop_mask != 32'h0 && (status & stop_mask) == 0) begin
+      fail($sformatf("%s: STATUS stays %h for %0d reads", what, status, count));
+      finish_bench();
+    end
+  endtask
+
+  // a host that lowers reg_req one cycle late, so the block serves the access a second time
+  task automatic register_write_late(logic [15:0] address, logic [31:0] data, output realtime first_ack);
+    access_late = 1'b1;
+    register_write(address, data);
+    access_late = 1'b0;
+    first_ack = last_ack_time;
+  endtask
+
   // frames
   function automatic logic [15:0] configuration_address(int index);
     logic [15:0] addresses [9];
@@ -850,11 +1051,40 @@ module lamu_isp_tb;
       register_check(configuration_address(index), configuration_value(slot, index), what);
   endtask
 
+  realtime start_ack_time = 0.0;
+
   task automatic start_frame(int slot, logic [31:0] control, output logic accepted);
     logic [31:0] status;
     register_write(ADDRESS_CONTROL, control | CONTROL_START);
+    start_ack_time = last_ack_time;
     register_read(ADDRESS_STATUS, status);
     accepted = (status & STATUS_START_IGNORED) == 0;
+  endtask
+
+  // START repeated until accepted after a clk reset
+  // the register side refuses it until two cycles after it sees the reset end, which its
+  // synchronizer and the six cycles of one attempt put within 14 cycles of RREADY rising
+  task automatic start_when_allowed(int slot, logic [31:0] control, string what);
+    logic accepted;
+    int refused;
+    real delay;
+    refused = 0;
+    start_frame(slot, control, accepted);
+    while (!accepted) begin
+      refused++;
+      if (refused > 40) begin
+        fail({what, ": every START is ignored"});
+        finish_bench();
+      end
+      register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
+      start_frame(slot, control, accepted);
+    end
+    delay = (start_ack_time - rready_rise_time) / REGISTER_PERIOD;
+    $display("%s: START accepted %0.1f reg_clk cycles after RREADY rose, %0d refused before", what, delay, refused);
+    if (m_axi_rready !== 1'b1 || delay < 0.0)
+      fail({what, ": START accepted while the core is in reset"});
+    else if (refused != 0 && delay > 14.0)
+      fail($sformatf("%s: START refused until %0.1f reg_clk cycles after the core left reset", what, delay));
   endtask
 
   task automatic start_checked(int slot, logic [31:0] control);
@@ -955,8 +1185,8 @@ module lamu_isp_tb;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_register_cycles(8);
-    rst_n <= 1'b1;
-    reg_rst_n <= 1'b1;
+    drive_core_reset(1'b1);
+    drive_register_reset(1'b1);
     register_check(ADDRESS_ID, IDENTIFIER, "first access after reset");
   endtask
 
@@ -977,7 +1207,7 @@ module lamu_isp_tb;
   task automatic hold_core_reset(int slot);
     logic [31:0] status;
     @(posedge reg_clk);
-    rst_n <= 1'b0;
+    drive_core_reset(1'b0);
     wait_register_cycles(8);
     fill_destination(slot);
     register_read(ADDRESS_STATUS, status);
@@ -990,25 +1220,27 @@ module lamu_isp_tb;
   endtask
 
   task automatic release_core_reset();
-    rst_n <= 1'b1;
+    drive_core_reset(1'b1);
   endtask
 
   // START in the first cycle after the reset, retried when ignored
+  // the core leaves reset only at the 35th clk edge after the pin rises, so a START in the first
+  // cycle after the pin is refused, and so is every START until the register side sees the end
   task automatic restart_after_core_reset(int slot);
     logic [31:0] status;
+    realtime start_ack;
     release_core_reset();
     clear_slot_counters(slot);
     register_write(ADDRESS_CONTROL, CONTROL_START);
+    start_ack = last_ack_time;
     register_write(ADDRESS_THRESHOLD, 32'(field(slot, FIELD_THRESHOLD)));
+    if (register_cycles(last_ack_time, start_ack) != 2)
+      fail("configuration write held behind a START in the first cycle after rst_n rose, which must be refused");
     register_read(ADDRESS_STATUS, status);
-    if (status & STATUS_START_IGNORED) begin
-      $display("START in the first cycle after the clk reset was ignored");
-      expect_no_traffic(300, "START ignored after the clk reset");
-      register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
-      start_checked(slot, 32'h0);
-    end else begin
-      $display("START in the first cycle after the clk reset was accepted");
-    end
+    if (!(status & STATUS_START_IGNORED))
+      fail($sformatf("START in the first cycle after rst_n rose was accepted with the core still in reset: STATUS %h", status));
+    register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
+    start_when_allowed(slot, 32'h0, "first START after a clk reset");
     note_start();
   endtask
 
@@ -1038,9 +1270,9 @@ module lamu_isp_tb;
 
   task automatic register_reset_pulse();
     @(posedge reg_clk);
-    reg_rst_n <= 1'b0;
+    drive_register_reset(1'b0);
     wait_register_cycles(6);
-    reg_rst_n <= 1'b1;
+    drive_register_reset(1'b1);
     starts_since_register_reset = 0;
   endtask
 
@@ -1238,7 +1470,7 @@ module lamu_isp_tb;
     configure(0, 1'b1);
     check_configuration(0, "configuration A");
 
-    // a START in the access right after an accepted one finds its capture pending
+    // a START in the access right after an accepted one finds BUSY set
     fill_destination(0);
     register_write(ADDRESS_CONTROL, CONTROL_START);
     register_write(ADDRESS_CONTROL, CONTROL_START);
@@ -1275,6 +1507,181 @@ module lamu_isp_tb;
     register_write(ADDRESS_CONTROL, CONTROL_IRQ_ENABLE);
     register_check(ADDRESS_CONTROL, CONTROL_IRQ_ENABLE, "IRQ_ENABLE");
     register_write(ADDRESS_CONTROL, 32'h0);
+
+    load_case(0, "interrupt");
+    configure(0, 1'b1);
+    busy_after_start(0);
+    held_request(0);
+    late_request(0);
+    four_phase_requests();
+  endtask
+
+  // START, STATUS, START and STATUS with reg_req held high, then STATUS back to back until DONE
+  task automatic busy_after_start(int slot);
+    logic [31:0] results [4];
+    realtime acks [4];
+    int low_edges;
+    fill_destination(slot);
+    register_write(ADDRESS_CONTROL, CONTROL_START);
+    acks[0] = last_ack_time;
+    low_edges = request_low_edges;
+    register_read(ADDRESS_STATUS, results[1]);
+    acks[1] = last_ack_time;
+    register_write(ADDRESS_CONTROL, CONTROL_START);
+    acks[2] = last_ack_time;
+    register_read(ADDRESS_STATUS, results[3]);
+    acks[3] = last_ack_time;
+    if (request_low_edges != low_edges || register_cycles(acks[3], acks[0]) != 6)
+      fail("BUSY after START: the four accesses were not back to back");
+    if ((results[1] & (STATUS_BUSY | STATUS_START_IGNORED | STATUS_DONE)) != STATUS_BUSY)
+      fail($sformatf("BUSY after START: STATUS %h in the access after an accepted START, expected BUSY alone", results[1]));
+    if ((results[3] & (STATUS_BUSY | STATUS_START_IGNORED | STATUS_DONE)) != (STATUS_BUSY | STATUS_START_IGNORED))
+      fail($sformatf("BUSY after START: STATUS %h after a second START, expected BUSY and START_IGNORED", results[3]));
+
+    poll_status(STATUS_DONE, FRAME_TIMEOUT, "BUSY after START");
+    foreach (status_trace[index])
+      if (!(status_trace[index] & (STATUS_BUSY | STATUS_DONE)))
+        fail($sformatf("BUSY after START: STATUS read %0d of %0d shows %h, BUSY fell before DONE",
+                       index, status_trace.size(), status_trace[index]));
+    $display("BUSY after START: BUSY held through %0d back-to-back STATUS reads until DONE", status_trace.size());
+    register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
+    finish_frame(slot, 32'h0);
+    expect_no_traffic(300, "second START in the access after an accepted one");
+  endtask
+
+  // writes and reads to different registers with reg_req held high, each acknowledged once two
+  // cycles after the one before; the START among them would set START_IGNORED if served twice
+  task automatic held_request(int slot);
+    logic write [18];
+    logic [15:0] addresses [18];
+    logic [31:0] values [18];
+    logic [31:0] data;
+    realtime previous;
+    int acks;
+    int low_edges;
+    logic [31:0] width;
+    logic [31:0] height;
+    logic [31:0] threshold;
+    logic [31:0] coefficient;
+    width = 32'(field(slot, FIELD_WIDTH));
+    height = 32'(field(slot, FIELD_HEIGHT));
+    threshold = 32'(field(slot, FIELD_THRESHOLD));
+    coefficient = 32'(field(slot, FIELD_COEFFICIENTS + 6));
+    register_write(ADDRESS_WIDTH, 32'h0);
+    register_write(ADDRESS_HEIGHT, 32'h0);
+    register_write(ADDRESS_COEFFICIENT + 16'h18, 32'h0);
+    fill_destination(slot);
+
+    // reads carry their expected value
+    write = '{1, 1, 0, 1, 0, 0, 1, 0, 0, 1, 0, 1, 0, 0, 1, 0, 1, 0};
+    addresses = '{ADDRESS_THRESHOLD, ADDRESS_WIDTH, ADDRESS_THRESHOLD, ADDRESS_HEIGHT, ADDRESS_WIDTH, ADDRESS_HEIGHT,
+                  ADDRESS_THRESHOLD, ADDRESS_ID, ADDRESS_THRESHOLD, ADDRESS_COEFFICIENT + 16'h18, ADDRESS_COEFFICIENT + 16'h18,
+                  ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_CONTROL, ADDRESS_CONTROL, ADDRESS_CONTROL, ADDRESS_CONTROL, ADDRESS_STATUS};
+    values = '{32'h5A, width, 32'h5A, height, width, height, threshold, IDENTIFIER, threshold, coefficient, coefficient,
+               CONTROL_START, STATUS_BUSY, 32'h0, CONTROL_IRQ_ENABLE, CONTROL_IRQ_ENABLE, 32'h0, STATUS_BUSY};
+
+    @(negedge reg_clk);
+    acks = register_acks;
+    for (int index = 0; index < 18; index++) begin
+      register_access(write[index], addresses[index], write[index] ? values[index] : 32'h0, data);
+      if (index == 0)
+        low_edges = request_low_edges;
+      else if (register_cycles(last_ack_time, previous) != 2)
+        fail($sformatf("held request: access %0d acknowledged %0.1f ns after the one before, expected two cycles",
+                       index, last_ack_time - previous));
+      previous = last_ack_time;
+      if (addresses[index] == ADDRESS_STATUS)
+        data &= STATUS_BUSY | STATUS_START_IGNORED;
+      if (!write[index] && data != values[index])
+        fail($sformatf("held request: access %0d reads %h from %h, expected %h", index, data, addresses[index], values[index]));
+    end
+    if (request_low_edges != low_edges)
+      fail("held request: reg_req fell between the accesses");
+    wait_register_cycles(3);
+    if (register_acks - acks != 18)
+      fail($sformatf("held request: %0d acknowledges for 18 accesses", register_acks - acks));
+    finish_frame(slot, 32'h0);
+    expect_no_traffic(300, "START among back-to-back accesses");
+  endtask
+
+  // a W1C of DONE held one cycle too long is served twice; the frame's done event is swept
+  // around the two copies, and irq places it: DONE is set at the edge two before irq is first
+  // seen high, so DONE stays set only when that edge is the second copy's or later
+  task automatic late_request(int slot);
+    logic [31:0] status;
+    realtime first_ack;
+    int bursts;
+    int rises;
+    int offset;
+    int outcomes [3];
+    bursts = int'(field(slot, FIELD_BURSTS));
+    outcomes = '{0, 0, 0};
+    for (int trial = 0; trial < 14; trial++) begin
+      fill_destination(slot);
+      response_gate = 1'b0;
+      start_checked(slot, CONTROL_IRQ_ENABLE);
+      while (slot_bursts[slot] < bursts)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      rises = irq_rises;
+      @(negedge clk);
+      response_gate = 1'b1;
+      repeat (2 * trial) @(negedge clk);
+      register_write_late(ADDRESS_STATUS, STATUS_DONE, first_ack);
+      wait_register_cycles(40);
+      register_read(ADDRESS_STATUS, status);
+
+      // edges from the first copy to the edge that set DONE
+      offset = register_cycles(irq_seen_time, first_ack - 0.5 * REGISTER_PERIOD) - 2;
+      $display("late host trial %0d: done event at edge %0d from the first copy, STATUS %h", trial, offset, status);
+      if (irq_rises != rises + 1)
+        fail($sformatf("late host trial %0d: irq rose %0d times for one done event", trial, irq_rises - rises));
+      else if (((status & STATUS_DONE) != 0) != (offset >= 2))
+        fail($sformatf("late host trial %0d: DONE reads %0d with the done event at edge %0d from the first copy and the second copy at edge 2",
+                       trial, (status & STATUS_DONE) != 0, offset));
+      if (status & STATUS_BUSY)
+        fail($sformatf("late host trial %0d: BUSY after the frame", trial));
+      outcomes[offset < 1 ? 0 : offset == 1 ? 1 : 2]++;
+      compare_destination(slot);
+      if (status & STATUS_DONE)
+        register_write(ADDRESS_STATUS, STATUS_DONE);
+      wait_irq(1'b0, 6, "DONE cleared after a late host trial");
+    end
+    $display("late host: done event before or at the first copy %0d, between the copies %0d, at or after the second %0d",
+             outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[1] == 0 || outcomes[2] == 0)
+      fail("late host: the sweep never placed the done event between the copies or after them");
+    register_write(ADDRESS_CONTROL, 32'h0);
+  endtask
+
+  // a host that lowers reg_req after each acknowledge and raises it again after a cycle with
+  // reg_ack low
+  task automatic four_phase_requests();
+    logic write [8];
+    logic [15:0] addresses [8];
+    logic [31:0] values [8];
+    logic [31:0] data;
+    int acks;
+    int low_edges;
+    write = '{1, 0, 1, 0, 0, 1, 0, 0};
+    addresses = '{ADDRESS_WIDTH, ADDRESS_WIDTH, ADDRESS_HEIGHT, ADDRESS_HEIGHT, ADDRESS_WIDTH, ADDRESS_SOURCE_STRIDE,
+                  ADDRESS_SOURCE_STRIDE, ADDRESS_ID};
+    values = '{32'h1234, 32'h1234, 32'h0ABC, 32'h0ABC, 32'h1234, 32'h00FFFFC0, 32'h00FFFFC0, IDENTIFIER};
+    @(negedge reg_clk);
+    acks = register_acks;
+    low_edges = request_low_edges;
+    for (int index = 0; index < 8; index++) begin
+      register_access(write[index], addresses[index], write[index] ? values[index] : 32'h0, data);
+      if (index != 0 && request_low_edges == low_edges)
+        fail($sformatf("four-phase host: reg_req did not fall before access %0d", index));
+      low_edges = request_low_edges;
+      repeat (2) @(negedge reg_clk);
+      if (!write[index] && data != values[index])
+        fail($sformatf("four-phase host: access %0d reads %h from %h, expected %h", index, data, addresses[index], values[index]));
+    end
+    wait_register_cycles(2);
+    if (register_acks - acks != 8)
+      fail($sformatf("four-phase host: %0d acknowledges for 8 accesses", register_acks - acks));
   endtask
 
   // reset run steps
@@ -1288,17 +1695,19 @@ module lamu_isp_tb;
   localparam int STEP_START_IN_CORE_RESET = 7;
   localparam int STEP_REGISTER_MID_FRAME = 8;
   localparam int STEP_REGISTER_IDLE = 9;
+  localparam int STEP_CORE_PULSE_AT_START = 10;
+  localparam int STEP_CORE_PULSE_IDLE = 11;
 
   // a negative delay asserts the reset before the START, which the register side then still accepts
   task automatic core_reset_at_start(int slot, int delay);
     logic [31:0] status;
     fill_destination(slot);
     if (delay < 0)
-      rst_n <= 1'b0;
+      drive_core_reset(1'b0);
     register_write(ADDRESS_CONTROL, CONTROL_START);
     if (delay >= 0) begin
       repeat (delay) @(posedge clk);
-      rst_n <= 1'b0;
+      drive_core_reset(1'b0);
     end
     register_write(ADDRESS_WIDTH, 32'(field(slot, FIELD_WIDTH)));
     wait_register_cycles(8);
@@ -1318,7 +1727,7 @@ module lamu_isp_tb;
     logic [31:0] status;
     logic accepted;
     @(posedge reg_clk);
-    rst_n <= 1'b0;
+    drive_core_reset(1'b0);
     wait_register_cycles(8);
     start_frame(slot, 32'h0, accepted);
     register_read(ADDRESS_STATUS, status);
@@ -1331,6 +1740,155 @@ module lamu_isp_tb;
     register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
     captures_since_core_reset = 0;
     dones_since_core_reset = 0;
+  endtask
+
+  // a core reset seen at one clk edge lasts 32 edges, which RREADY shows
+  task automatic check_core_reset_length(string what);
+    int waited;
+    waited = 0;
+    while (m_axi_rready !== 1'b1 || rready_low_run != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail({what, ": RREADY stays low"});
+        return;
+      end
+    end
+    $display("%s: RREADY low for %0d clk cycles", what, rready_low_last);
+    if (rready_low_last < 32)
+      fail($sformatf("%s: RREADY low for %0d clk cycles, expected at least 32", what, rready_low_last));
+  endtask
+
+  // one-cycle rst_n pulse from the first falling clk edge after the reg_clk edge that accepts a
+  // START, with a configuration write held behind the START
+  task automatic core_pulse_at_start(int slot);
+    int started;
+    logic [31:0] status;
+    logic [31:0] threshold;
+    realtime start_ack;
+    real held;
+    fill_destination(slot);
+    threshold = 32'(field(slot, FIELD_THRESHOLD)) ^ 32'h5;
+    rready_low_last = 0;
+
+    started = accesses_started;
+    fork
+      register_write(ADDRESS_CONTROL, CONTROL_START);
+      begin
+        wait (accesses_started != started);
+        @(posedge reg_clk);
+        pulse_core_reset();
+      end
+    join
+    start_ack = last_ack_time;
+    register_write(ADDRESS_THRESHOLD, threshold);
+    held = (last_ack_time - start_ack) / REGISTER_PERIOD;
+    register_read(ADDRESS_STATUS, status);
+    $display("short clk reset at START: THRESHOLD write acknowledged %0.1f reg_clk cycles after the START, then STATUS %h",
+             held, status);
+    if (held > 8.0)
+      fail($sformatf("short clk reset at START: the configuration write was held %0.1f reg_clk cycles, more than 8", held));
+    if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_START_IGNORED)) != STATUS_START_IGNORED)
+      fail($sformatf("short clk reset at START: STATUS %h after the held write, expected START_IGNORED without BUSY", status));
+
+    poll_status(32'h0, 16, "short clk reset at START");
+    foreach (status_trace[index])
+      if (status_trace[index] & (STATUS_BUSY | STATUS_DONE))
+        fail($sformatf("short clk reset at START: STATUS read %0d after the pulse shows %h", index, status_trace[index]));
+    check_core_reset_length("short clk reset at START");
+    register_check(ADDRESS_THRESHOLD, threshold, "short clk reset at START: held THRESHOLD write");
+    expect_no_traffic(300, "START abandoned by a short clk reset");
+    captures_since_core_reset = 0;
+    dones_since_core_reset = 0;
+
+    register_write(ADDRESS_THRESHOLD, 32'(field(slot, FIELD_THRESHOLD)));
+    register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
+    clear_slot_counters(slot);
+    start_when_allowed(slot, 32'h0, "first START after a short clk reset");
+    note_start();
+    finish_frame(slot, 32'h0);
+    note_done();
+  endtask
+
+  // one-cycle rst_n pulses while idle with the done toggle at 1, first with DONE set and then
+  // with DONE cleared
+  task automatic core_pulse_idle(int slot);
+    logic [31:0] status;
+    logic accepted;
+    int rises;
+    int waited;
+
+    if (dones_since_core_reset % 2 == 1)
+      complete_frame(slot);
+    fill_destination(slot);
+    start_checked(slot, CONTROL_IRQ_ENABLE);
+    note_start();
+    wait_status(STATUS_DONE, STATUS_DONE, FRAME_TIMEOUT, "frame before a short clk reset", status);
+    note_done();
+    compare_destination(slot);
+    wait_irq(1'b1, 10, "frame before a short clk reset");
+    $display("short clk reset while idle after %0d frames since the last clk reset, DONE set", dones_since_core_reset);
+
+    // DONE and the interrupt kept
+    rready_low_last = 0;
+    @(posedge reg_clk);
+    pulse_core_reset();
+    poll_status(32'h0, 16, "short clk reset with DONE set");
+    foreach (status_trace[index])
+      if (status_trace[index] != STATUS_DONE)
+        fail($sformatf("short clk reset with DONE set: STATUS read %0d after the pulse shows %h, expected DONE alone",
+                       index, status_trace[index]));
+    check_core_reset_length("short clk reset with DONE set");
+    wait_irq(1'b1, 10, "irq after a short clk reset with DONE set");
+    captures_since_core_reset = 0;
+    dones_since_core_reset = 0;
+
+    register_write(ADDRESS_STATUS, STATUS_DONE);
+    wait_irq(1'b0, 6, "W1C of DONE before a short clk reset");
+    fill_destination(slot);
+    start_checked(slot, CONTROL_IRQ_ENABLE);
+    note_start();
+    wait_status(STATUS_DONE, STATUS_DONE, FRAME_TIMEOUT, "frame before a short clk reset", status);
+    note_done();
+    compare_destination(slot);
+    register_write(ADDRESS_STATUS, STATUS_DONE);
+    wait_irq(1'b0, 6, "W1C of DONE before a short clk reset");
+    $display("short clk reset while idle after %0d frames since the last clk reset, DONE cleared", dones_since_core_reset);
+
+    // no false DONE, and a START refused while the register side sees the reset
+    rready_low_last = 0;
+    rises = irq_rises;
+    @(posedge reg_clk);
+    pulse_core_reset();
+    waited = 0;
+    while (m_axi_rready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 10) begin
+        fail("short clk reset with DONE cleared: RREADY stays high after the pulse");
+        break;
+      end
+    end
+    wait_register_cycles(2);
+    start_frame(slot, CONTROL_IRQ_ENABLE, accepted);
+    if (accepted)
+      fail("short clk reset with DONE cleared: a START during the core reset was accepted");
+    poll_status(32'h0, 16, "short clk reset with DONE cleared");
+    foreach (status_trace[index])
+      if (status_trace[index] != STATUS_START_IGNORED)
+        fail($sformatf("short clk reset with DONE cleared: STATUS read %0d after the pulse shows %h, expected START_IGNORED alone",
+                       index, status_trace[index]));
+    check_core_reset_length("short clk reset with DONE cleared");
+    expect_no_traffic(300, "START during a short clk reset");
+    wait_register_cycles(6);
+    if (irq_rises != rises || irq)
+      fail("short clk reset with DONE cleared: irq rose");
+    register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
+    register_check(ADDRESS_STATUS, 32'h0, "STATUS after a short clk reset");
+    captures_since_core_reset = 0;
+    dones_since_core_reset = 0;
+
+    complete_frame(slot);
   endtask
 
   task automatic test_resets();
@@ -1350,6 +1908,8 @@ module lamu_isp_tb;
       // clk reset racing the capture, and START while the core is in reset
       STEP_CORE_AT_START, STEP_FRAME, STEP_CORE_AT_START, STEP_FRAME, STEP_CORE_AT_START, STEP_FRAME,
       STEP_START_IN_CORE_RESET, STEP_FRAME,
+      // one-cycle rst_n pulses inside the capture wait and while idle with the done toggle at 1
+      STEP_CORE_PULSE_AT_START, STEP_CORE_PULSE_IDLE,
       // reg_clk reset mid-frame and while idle after an odd and an even number of STARTs
       STEP_START, STEP_REGISTER_MID_FRAME, STEP_CONFIGURE,
       STEP_START, STEP_REGISTER_MID_FRAME, STEP_CONFIGURE,
@@ -1378,6 +1938,8 @@ module lamu_isp_tb;
         STEP_START_IN_CORE_RESET: start_in_core_reset(0);
         STEP_REGISTER_MID_FRAME: register_reset_mid_frame(0);
         STEP_REGISTER_IDLE: register_reset_idle(0);
+        STEP_CORE_PULSE_AT_START: core_pulse_at_start(0);
+        STEP_CORE_PULSE_IDLE: core_pulse_idle(0);
         default: fail("unknown reset step");
       endcase
     end
@@ -1483,7 +2045,7 @@ module lamu_isp_tb;
     wait_irq(1'b1, 4000, "frame before the clk reset");
     compare_destination(0);
     @(posedge reg_clk);
-    rst_n <= 1'b0;
+    drive_core_reset(1'b0);
     wait_register_cycles(8);
     register_check(ADDRESS_STATUS, STATUS_DONE, "STATUS during the clk reset");
     release_core_reset();
@@ -1538,6 +2100,8 @@ module lamu_isp_tb;
 
     // two adjacent error beats, then one far later after a clear
     read_error_beats = '{read_beats_returned + 40, read_beats_returned + 41, read_beats_returned + 400};
+    read_error_cycles.delete();
+    read_error_numbers.delete();
     start_checked(0, 32'h0);
     wait_status(STATUS_READ_ERROR, STATUS_READ_ERROR, FRAME_TIMEOUT, "first read error", status);
     if (status & STATUS_DONE)
@@ -1549,6 +2113,11 @@ module lamu_isp_tb;
     if (status & STATUS_DONE)
       fail($sformatf("second read error: STATUS %h", status));
     finish_frame(0, STATUS_READ_ERROR);
+    if (read_error_cycles.size() != 3)
+      fail($sformatf("back-to-back error beats: %0d error beats accepted, expected 3", read_error_cycles.size()));
+    else if (read_error_numbers[1] != read_error_numbers[0] + 1 || read_error_cycles[1] != read_error_cycles[0] + 1)
+      fail($sformatf("back-to-back error beats: beats %0d and %0d accepted at clk cycles %0d and %0d, not adjacent",
+                     read_error_numbers[0], read_error_numbers[1], read_error_cycles[0], read_error_cycles[1]));
 
     // fetch ending at each cycle around the tile boundary
     load_case(0, "short_tiles");
@@ -1559,6 +2128,61 @@ module lamu_isp_tb;
       start_checked(0, 32'h0);
       finish_frame(0, 32'h0);
     end
+
+    error_on_last_response(0);
+  endtask
+
+  // an error on the frame's last write response, alone and after an error on the response before
+  // it, with STATUS read back to back from the START until DONE
+  task automatic error_on_last_response(int slot);
+    int bursts;
+    int first;
+    int positions [$];
+    bursts = int'(field(slot, FIELD_BURSTS));
+    for (int trial = 0; trial < 2; trial++) begin
+      first = responses_returned;
+      write_error_positions.delete();
+      write_error_responses.delete();
+      positions.delete();
+      if (trial == 1) begin
+        write_error_responses.push_back(first + bursts - 2);
+        positions.push_back(bursts - 1);
+      end
+      write_error_responses.push_back(first + bursts - 1);
+      positions.push_back(bursts);
+
+      start_checked(slot, 32'h0);
+      poll_status(STATUS_DONE, FRAME_TIMEOUT, "error on the last write response");
+      if (status_trace[0] & STATUS_DONE)
+        fail("error on the last write response: the first STATUS read after START already shows DONE");
+      foreach (status_trace[index]) begin
+        if ((status_trace[index] & STATUS_DONE) && !(status_trace[index] & STATUS_WRITE_ERROR))
+          fail($sformatf("error on the last write response: STATUS read %0d shows %h, DONE without WRITE_ERROR",
+                         index, status_trace[index]));
+        if ((status_trace[index] & (STATUS_BUSY | STATUS_DONE)) == 0)
+          fail($sformatf("error on the last write response: STATUS read %0d shows %h, neither BUSY nor DONE",
+                         index, status_trace[index]));
+      end
+      if (write_error_positions != positions)
+        fail($sformatf("error on the last write response: error responses at %0d positions, the last at %0d of %0d",
+                       write_error_positions.size(),
+                       write_error_positions.size() != 0 ? write_error_positions[write_error_positions.size() - 1] : 0, bursts));
+      $display("error on the last write response: %0d error responses, DONE seen with WRITE_ERROR after %0d back-to-back STATUS reads",
+               write_error_positions.size(), status_trace.size());
+
+      // no error of the frame arrives after its DONE
+      register_write(ADDRESS_STATUS, STATUS_DONE | STATUS_WRITE_ERROR);
+      poll_status(32'h0, 12, "error on the last write response");
+      foreach (status_trace[index])
+        if (status_trace[index] != 32'h0)
+          fail($sformatf("error on the last write response: STATUS read %0d after clearing DONE and WRITE_ERROR shows %h",
+                         index, status_trace[index]));
+      if (slot_responses[slot] != bursts)
+        fail($sformatf("error on the last write response: DONE after %0d of %0d write responses", slot_responses[slot], bursts));
+      compare_destination(slot);
+      slot_active[slot] = 1'b0;
+    end
+    write_error_responses.delete();
   endtask
 
   // run selection
