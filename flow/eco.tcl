@@ -63,9 +63,30 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $nets nets removed"
 
+# M4 strips along the SRAMs' top and bottom edges
+# Routing of run back_second left an M4 wire on the first track above a bank, too close to the
+# macro's obstruction, twice in the same place. The strips keep M4 wires off those edges while the
+# nets are routed, and are removed before the database is written.
+set micron [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer M4]
+set margin [expr {int(0.2 * $micron)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $margin}]]
+  lappend strips [odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [$box yMin]]
+}
+puts "eco: [llength $strips] M4 strips at the SRAM edges"
+
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
   -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] -droute_end_iter 64 -verbose 1
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
