@@ -676,3 +676,11 @@ clock-to-output of 60 ps below are SS estimates for the scan flip-flops.
      - 52% of the core outside the keep-out at the start
    * - static IR drop
      - 3% of the supply on each rail
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1b741b3``, the last that changed ``rtl/``. The floorplan of that RTL
+(die 233.28 x 116.64 um, core 224.64 x 112.32 um, 52% utilization at the start) is held as a goal
+on the die area, at most 27,210 um2. A later change to the RTL needs a reason from a report, a
+review or a failing test, which its commit message names.
