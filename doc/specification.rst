@@ -448,11 +448,11 @@ The first synthesis of the whole RTL (run record "First synthesis") gave 50,743 
      - 12,865
 
 The lane was later given a fifth pipeline stage and carry-save sums (run record "Second
-placement"). The current RTL synthesizes to 48,251 instances with 6,108 flip-flops, 6,734 um2 of
-cells after the scan swap, and 6,099 um2 of macros. At 52% outside the keep-out the core is
-224.64 x 112.32 um and the die 233.28 x 116.64 um (25,231 um2 and 27,210 um2). The flow derives
-the outline from each synthesis, and the floorplan check holds it to the 2:1 shape and the
-utilization.
+placement"). The frozen RTL synthesizes to 47,489 instances with 6,114 flip-flops and 50 clock
+gates, 6,665 um2 of cells after the scan swap, and 6,099 um2 of macros (run record "Release
+run"). At 52% outside the keep-out the core is 224.10 x 112.05 um and the die 232.74 x 116.37 um
+(25,110 um2 and 27,084 um2). The flow derives the outline from each synthesis, and the floorplan
+check holds it to the 2:1 shape and the utilization.
 
 Outline
 -------
@@ -681,6 +681,6 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``1b741b3``, the last that changed ``rtl/``. The floorplan of that RTL
-(die 233.28 x 116.64 um, core 224.64 x 112.32 um, 52% utilization at the start) is held as a goal
-on the die area, at most 27,210 um2. A later change to the RTL needs a reason from a report, a
+(die 232.74 x 116.37 um, core 224.10 x 112.05 um, 52% utilization at the start) is held as a goal
+on the die area, at most 27,085 um2. A later change to the RTL needs a reason from a report, a
 review or a failing test, which its commit message names.
