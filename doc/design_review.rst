@@ -87,8 +87,9 @@ covers each one.
      - Each SRAM clock arrives about 40 ps before the clock of the flip-flops that drive its
        inputs. The fix was first written as 40 ps after, which adds to the hold requirement
        instead of meeting it (finding 12).
-     - ``scripts/clock_report.tcl`` (SRAM clock lead at SS and FF), hold at FF and the
-       hold-buffer count in the signoff timing run
+     - run record "Release run": ``scripts/clock_report.tcl`` gives an SRAM clock lead of 34 to
+       53 ps at FF and 70 to 110 ps at SS, the whole sign-off run gives +3.5 ps of hold at FF, and
+       the tree's repair added 2,291 hold buffers
    * - 10
      - ``LANES`` chosen by cell count could miss throughput. Two lanes need at least 1,024 cycles a
        tile against 600, and as written would have computed half of each row.
@@ -159,7 +160,8 @@ two were already handled, and two were settled in *Lamu-ISP Interface*.
      - A 40 ps delay of each SRAM clock would add to its input hold requirement.
      - already handled
      - The SRAM clocks lead their flip-flops by about 40 ps (finding 12).
-     - ``scripts/clock_report.tcl``, SRAM clock lead at SS and FF, and hold at FF in sign-off
+     - ``scripts/clock_report.tcl``, SRAM clock lead at SS and FF, and hold at FF in the whole
+       sign-off run (run record "Release run")
    * - 16
      - BUSY read 0 for two or three ``reg_clk`` cycles after an accepted START, so a driver
        polling BUSY could take the frame as finished.

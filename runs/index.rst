@@ -49,3 +49,27 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 1 router marker, deck clean
      - 48,251 cells, core 224.64 x 112.32 um
+   * - ``ir_grid``
+     - grid rebuilt on ``back_second``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - drop 2.03% (VDD) and 2.08% (VSS), estimate
+   * - ``eco_first``
+     - ECO round on ``back_second``
+     - +15.3 (flow)
+     - 0
+     - +5.2
+     - 0
+     - 1 router marker
+     - 131 cells changed
+   * - ``release``
+     - GDS, whole sign-off
+     - +12.2 (routed)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 1 router marker, deck clean
+     - 47,489 cells, core 224.10 x 112.05 um

@@ -74,3 +74,33 @@ left edge, lies within the M4 spacing of the bank's obstruction. Every wire to t
 rule. The fix is a gap between the two macros in ``flow/macros.tcl``, which reruns the flow from
 the floorplan and was not done in this run. The ECO blockage does not help, and stays only because
 this run used it.
+
+Sign-off
+--------
+
+``make signoff`` built the views (GDS, LEF, Liberty at SS, TT and FF each in its own session,
+netlist, SPEF, SDC, pin order and cell list) and ran the whole ``signoff`` run with both modes at
+both corners, then the own checks. Its verdict was FAIL only because four rows of the open items no
+longer had anything under them (slack, electrical, IR drop and the record)::
+
+    SIGNOFF FAIL lamu_isp (not signed off): 23 passed; failed: ir, slack, electrical, record; open: routing
+
+With those rows removed, a second whole run on the same database (``signoff run
+signoff/lamu_isp.toml -j 14 --record``, commit ``e738344``) wrote ``runs/signoff.csv``. Lines from
+the run::
+
+    pass 0.012206 ns (at least 0), u_config_sync.cfg_dst_stride[6]$_DFF_P_/QN to u_merger.row_offset[27]$_SDFFE_PN0P_/D
+    pass 0.003528 ns (at least 0), m_axi_rdata[121] to u_fetcher.beat_data[121]$_DFF_P_/D
+    pass 2.0847 % (at most 3), 14.6 mV at u_tile_buffer.set[0].bank[3].u_sram.u_macro (12.68, 12.576)
+    pass 1.9601 % (at most 3), 13.7 mV at u_tile_buffer.set[0].bank[5].u_sram.u_macro (116.036, 12.96)
+    fail 1 in routing/violations.txt: inst:u_tile_buffer.set[1].bank[0].u_sram.u_macro and u_fetcher.cache_read_data[0] at 47.553 86.424 um
+
+The setup figure is the worst of the functional mode at SS, and the hold figure the worst at FF,
+on an AXI read-data input. Power on the workload is 109.7 mW, 87.0 mW of it in the SRAMs. The
+lock check reads N/A in the clone, which has no locked copy beside it.
+
+The own checks after the run passed: the approved list on the synthesized, post-tree and routed
+netlists, the SLVT share (3,113 of 50,771 logic instances, 6.1%), the floorplan check on the routed
+database (16 chains of 380 to 397 flip-flops), the scan shift simulation (16 chains, 1,656 cycles at
+10 ns), the SRAM clock lead at SS and FF, the four-state simulation and the feed points, which equal
+the committed ones.
