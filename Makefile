@@ -60,7 +60,7 @@ ci-function: function fourstate
 ci-flow: checks early scan-shift power-sources
 
 # hand-off views from the routed database
-.PHONY: views routed-checks
+.PHONY: views routed-checks record
 VIEWS = build/views
 VIEW_SOURCE = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS)
 VIEW_TOOL = openroad -no_init -no_splash -threads 2 -exit
@@ -92,9 +92,13 @@ routed-checks: final
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 	sh scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/reports/asap7/lamu_isp/base/scan_chains.txt
 
-# The whole run takes hours. Its verdict is the log's last line, and only the own checks stop make.
+# The own checks run whatever the verdict, and make fails unless both pass.
 signoff: views
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record | tee build/signoff/lamu_isp.log
+	-bash -o pipefail -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/lamu_isp.log'
 	$(MAKE) routed-checks clock-report fourstate power-sources
-	tail -n 1 build/signoff/lamu_isp.log
+	tail -n 1 build/signoff/lamu_isp.log | grep '^SIGNOFF PASS'
+
+# renews runs/signoff.csv from a whole run on the built design
+record: views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/record

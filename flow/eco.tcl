@@ -63,43 +63,9 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $nets nets removed"
 
-# blockages at the markers that routing left
-# Routing of run back_second and of the next run left an M4 wire on the first track above pong
-# bank 0, too close to the macro's obstruction, each time in the same place. A blockage over each
-# marker of the routing stage, 0.2 um larger on every side and on the marker's layer, moves the
-# wire while the nets are routed again, and is removed before the database is written.
-set micron [$block getDbUnitsPerMicron]
-set grow [expr {int(0.2 * $micron)}]
-set blockages {}
-set markers [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
-if {![file exists $markers]} {
-  puts stderr "eco: $markers not found"
-  exit 1
-}
-set report [open $markers]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
-        match left bottom right top layer_name]} {
-    continue
-  }
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  if {$layer eq "NULL"} {
-    puts stderr "eco: marker layer $layer_name not found"
-    exit 1
-  }
-  lappend blockages [odb::dbObstruction_create $block $layer \
-    [expr {round($left * $micron) - $grow}] [expr {round($bottom * $micron) - $grow}] \
-    [expr {round($right * $micron) + $grow}] [expr {round($top * $micron) + $grow}]]
-}
-close $report
-puts "eco: [llength $blockages] blockages at routing markers"
-
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
   -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] -droute_end_iter 64 -verbose 1
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -11,6 +11,7 @@ export PIN_ORDER_FILE = $(PROJECT_FLOW)/pin_order.cfg
 # macros and rows
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/macros.tcl
 export MACRO_CHANNEL = 18.2
+export MACRO_GAP = 0.024
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export ROW_MIN_WIDTH = 14

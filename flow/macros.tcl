@@ -62,8 +62,12 @@ foreach {row_y first_bank} [list $upper_y 0 $lower_y 3] {
 }
 
 # halo cache on the upper row between the first two pairs, clear of both channels
+# Its lowest pin lies 0.048 um above its bottom edge, and a wire to it must keep the wide-metal
+# spacing of 0.072 um from the obstruction of the bank below, so the two edges stay apart.
+set macro_gap $::env(MACRO_GAP)
 set pair_width [expr {2 * $bank_width + $channel}]
-place $halo_cache [snap_x [expr {$core_x0 + $pair_width - $bank_width / 2}] $core_x0] [expr {$upper_y + $bank_height}] R0
+set cache_y [expr {ceil(($upper_y + $bank_height + $macro_gap) / 2.16 - 1e-6) * 2.16}]
+place $halo_cache [snap_x [expr {$core_x0 + $pair_width - $bank_width / 2}] $core_x0] $cache_y R0
 
 # write-back buffer against the east edge, pins facing the merger
 set writeback_x [snap_x [expr {$core_x1 - $bank_width}] $core_x0 floor]

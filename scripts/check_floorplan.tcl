@@ -295,6 +295,46 @@ if {[[[dict get $macros halo_cache] getBBox] yMin] < $highest} {
 verdict macro_orientation [expr {![llength $faults]}] \
   [expr {[llength $faults] ? "[lindex $faults 0]" : "pings face east and pongs west across 18 um channels, write-back buffer faces west"}]
 
+# macro spacing: every pin and the wire leaving it keep the wide-metal spacing from other macros
+set wide_spacing [expr {round(0.072 * $micron)}]
+set stub [expr {round(0.048 * $micron)}]
+proc box_distance {a b} {
+  set dx [expr {max(0, max([lindex $a 0] - [lindex $b 2], [lindex $b 0] - [lindex $a 2]))}]
+  set dy [expr {max(0, max([lindex $a 1] - [lindex $b 3], [lindex $b 1] - [lindex $a 3]))}]
+  return [expr {hypot($dx, $dy)}]
+}
+set crowded {}
+set closest ""
+foreach {name inst} $macros {
+  set own [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [$iterm getBBox]
+    set shape [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    if {[$pin xMin] == [$own xMin]} {
+      lset shape 0 [expr {[$pin xMin] - $stub}]
+    } elseif {[$pin xMax] == [$own xMax]} {
+      lset shape 2 [expr {[$pin xMax] + $stub}]
+    }
+    foreach {other_name other} $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      set distance [box_distance $shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if {$closest eq "" || $distance < [lindex $closest 0]} {
+        set closest [list $distance $name [[$iterm getMTerm] getName] $other_name]
+      }
+      if {$distance < $wide_spacing} {
+        lappend crowded [format "%s/%s %.3f um from %s" $name [[$iterm getMTerm] getName] [microns $distance] $other_name]
+      }
+    }
+  }
+}
+verdict macro_spacing [expr {![llength $crowded] && $closest ne ""}] \
+  [expr {[llength $crowded] ? "[llength $crowded] pins too close, such as [lindex $crowded 0]" : \
+    [format "closest pin %s/%s %.3f um from %s, at least %.3f um" [lindex $closest 1] [lindex $closest 2] \
+      [microns [lindex $closest 0]] [lindex $closest 3] [microns $wide_spacing]]}]
+
 set narrow {}
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -64,3 +64,8 @@ macro_mw = { fakeram7_128x64 = 3.0, fakeram_256x128 = 6.0 }
 [[goal]]
 figure = "bench_tile_cycles"
 max = 600
+
+# outline at RTL freeze: 2:1 rectangle at 52% starting utilization, die 232.74 x 116.37 um
+[[goal]]
+figure = "die_area_um2"
+max = 27085

@@ -92,8 +92,3 @@ from = ["u_register_file.width", "u_register_file.height", "u_register_file.thre
         "u_register_file.dst_addr_high", "u_register_file.dst_addr_low", "u_register_file.dst_stride",
         "u_register_file.coefficient[*].high_word", "u_register_file.coefficient[*].low_word"]
 reason = "configuration is held still by the register port from an accepted START until the capture acknowledge, and is captured by a clock gate that the synchronized start event opens"
-
-# the 52% floorplan's die, 232.74 x 116.37 um, held as a goal from RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 27085
