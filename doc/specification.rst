@@ -491,6 +491,18 @@ the macros.
 Macros are placed by script on the placement grid with a 2 um halo, and rows narrower than 14 um
 beside a macro are blocked.
 
+Every macro pin is an M4 rectangle on the macro's west edge, 0.024 um wide, and the lowest lies
+0.048 um above the bottom edge (``rd_out[0]``). The macro's M4 obstruction covers its whole outline,
+so it counts as wide metal, and the technology LEF's spacing table then asks 0.072 um between it
+and any M4 wire. The kit's DRC deck asks only 0.024 um (M4.S.1) and does not see the obstruction,
+so the LEF rule binds. A wire to a pin runs on the pin's track, so the distance from every pin to
+another macro's outline must be at least 0.072 um, and the smallest gap between a macro's bottom
+edge and a macro below it is 0.072 - 0.048 = 0.024 um (``MACRO_GAP``). Along the west edge, the
+pin's wire must also reach a via, so the pin extended by one M5 pitch (0.048 um) away from its
+macro keeps the same 0.072 um. Macro positions are rounded up to the 2.16 um grid shared by the
+rows and the M4 tracks, so the halo cache stands 2.16 um above pong bank 0. Backs of banks abut,
+and those edges carry no pins. The floorplan check holds every pin of every macro to this rule.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55

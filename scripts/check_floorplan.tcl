@@ -295,7 +295,8 @@ if {[[[dict get $macros halo_cache] getBBox] yMin] < $highest} {
 verdict macro_orientation [expr {![llength $faults]}] \
   [expr {[llength $faults] ? "[lindex $faults 0]" : "pings face east and pongs west across 18 um channels, write-back buffer faces west"}]
 
-# macro spacing: every pin and the wire leaving it keep the wide-metal spacing from other macros
+# macro spacing: every signal pin and the wire leaving it keep the wide-metal spacing from other macros
+# Supply pins are joined from above by vias, so no M4 wire leaves them.
 set wide_spacing [expr {round(0.072 * $micron)}]
 set stub [expr {round(0.048 * $micron)}]
 proc box_distance {a b} {
@@ -308,6 +309,9 @@ set closest ""
 foreach {name inst} $macros {
   set own [$inst getBBox]
   foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     set pin [$iterm getBBox]
     set shape [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
     if {[$pin xMin] == [$own xMin]} {
