@@ -90,7 +90,7 @@ routed-checks: final
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_slvt.tcl
 	FLOW_RESULTS=$(FLOW_RESULTS) PLACED_DB=$(FLOW_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
-	sh scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/reports/asap7/lamu_isp/base/scan_chains.txt
+	sh scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/reports/asap7/lamu_isp/base/scan_chains_ordered.txt
 
 # The own checks run whatever the verdict, and make fails unless both pass.
 signoff: views

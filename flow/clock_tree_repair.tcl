@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

@@ -20,7 +20,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/design.json \
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk outline.tcl floorplan.tcl scan_replace.tcl \
   pins.tcl pin_order.cfg macros.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk scan_stitch.tcl repair_cells.tcl connect_supplies.tcl)
-FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk clock_tree.tcl sram_clocks.tcl clock_tree_repair.tcl)
+FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk clock_tree.tcl sram_clocks.tcl scan_order.tcl clock_tree_repair.tcl)
 FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk global_route.tcl)
 FLOW_ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.mk eco.tcl)
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk final_layers.tcl final_timing.tcl)
