@@ -113,3 +113,4 @@ foreach chain $chains {
 }
 close $report
 utl::info FLW 43 "scan order: links between leaf nets $before before, $after after"
+estimate_parasitics -placement

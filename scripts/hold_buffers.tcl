@@ -105,15 +105,17 @@ proc classify {inst} {
       }
     } elseif {[lindex $start 0] eq "inst" && [[[lindex $start 1] getMaster] isBlock]} {
       lappend classes "SRAM outputs"
+    } elseif {$pin eq "D"} {
+      lappend classes "register to register"
     } else {
-      lappend classes "other, pin $pin"
+      lappend classes "through logic"
     }
   }
   set classes [lsort -unique $classes]
   if {[llength $classes] == 1} {
     return [lindex $classes 0]
   }
-  return "mixed"
+  return [join $classes " + "]
 }
 
 # buffers by stage, each counted in the first database that holds it
