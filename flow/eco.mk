@@ -1,5 +1,5 @@
 # routed database ECO
 # Repair reads the extracted routed database, as sign-off does, and the margins cover the change
-# that routing every net again brings (a few picoseconds).
+# that routing the repaired nets again brings (a few picoseconds).
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 6

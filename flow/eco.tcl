@@ -21,7 +21,27 @@ proc extracted_timing {stem} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Every signal wire is copied before extraction and put back after it, because extraction rewrites
+# the wires in its own order and the router reads the rewritten wires as other shapes.
+set routed [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set routed [$net getName] $copy
+  }
+}
+
 extracted_timing 5_4_eco_before
+
+# wires as routed
+dict for {name copy} $routed {
+  set net [$block findNet $name]
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+  $net setWireOrdered 0
+}
 
 # cells as routed
 set placed [dict create]
@@ -38,32 +58,43 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
 
-# count of the cells that the round added, resized or moved
+# cells that the round added, resized or moved lose their wires
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
 }
 puts "eco: $changed cells added, resized or moved"
 
-# Detailed routing on a routed database routes every net again and leaves the old wires in
-# place, so every signal wire is removed and the nets are routed again from the guides.
+# Global routing removes the wires of the nets that it routes again, and detailed routing routes
+# only the nets without wires. It moves another net only where a marker needs it.
+global_route -end_incremental
+set unrouted [open [file join $::env(REPORTS_DIR) 5_4_eco_nets.txt] w]
 set nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts $unrouted [$net getName]
     incr nets
   }
 }
-puts "eco: wires of $nets nets removed"
+close $unrouted
+puts "eco: $nets nets to route"
 
-global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
   -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -73,3 +73,19 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 1 router marker, deck clean
      - 47,489 cells, core 224.10 x 112.05 um
+   * - ``floorplan_gap``
+     - GDS, whole sign-off
+     - +9.0 (routed)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 47,475 cells, 2,248 hold buffers after the tree
+   * - ``scan_order``
+     - clock tree on ``floorplan_gap``
+     - +0.10 (flow)
+     - 0
+     - +9.66 (flow)
+     - not run
+     - not run
+     - 1,139 hold buffers after the tree
