@@ -367,8 +367,7 @@ synthesis because it has no scan twin. The flip-flops are stitched by placement 
 Chains 0 to 14 are in ``clk`` and chain 15 is in ``reg_clk``, so no chain crosses a domain. No chain
 ends on the first stage of a synchronizer. Once the clock tree is built, the interior of each chain
 is regrouped by leaf clock net before hold repair, because a link between two leaves carries their
-skew into a path without logic and was where every shift-path hold buffer sat. ``scan_out`` is tied low in the RTL until the chains are
-stitched.
+skew into a path without logic. ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Approved cell list
 ------------------
