@@ -28,6 +28,25 @@ pending row for the old marker judged nothing any more::
 
 The verdict was therefore SIGNOFF FAIL with 27 checks passed, and the row was removed.
 
+Floorplan check
+---------------
+
+The floorplan check now holds every signal pin of every macro, extended by one M5 pitch where it
+lies on its macro's edge, to 0.072 um from any other macro. On this run's placed database::
+
+    PASS  macro_spacing          closest pin halo_cache/rd_out[0] 2.208 um from bank10, at least 0.072 um
+
+To see it fail, ``tests/cases/floorplan_stacked_cache.tcl`` lowered the halo cache in a copy of that
+database onto the top edge of the bank below it, where the release run had it::
+
+    FLOW_RESULTS=... STACKED_DB=stacked.odb openroad -exit tests/cases/floorplan_stacked_cache.tcl
+    FLOW_RESULTS=... PLACED_DB=stacked.odb openroad -exit scripts/check_floorplan.tcl
+    FAIL  macro_spacing          1 pins too close, such as halo_cache/rd_out[0] 0.048 um from bank10
+
+The first version of the check also held supply pins to the rule and failed on this run's own
+placement (``bank01/VSS 0.068 um from bank10``, where two banks abut back to back). Supply pins are
+joined from above by vias, and no M4 wire leaves them, so the check now skips them.
+
 Figures
 -------
 
