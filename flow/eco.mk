@@ -3,3 +3,4 @@
 # that routing the repaired nets again brings (a few picoseconds).
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 6
+export ECO_ROUTE_ALL = 0

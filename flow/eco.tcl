@@ -78,6 +78,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added, resized or moved"
 
+# Routing the changed nets alone can stop on a pin without an access point (DRT-1231) on a net that
+# was not touched. The flow then runs the stage again with ECO_ROUTE_ALL = 1, which removes every
+# signal wire and routes all nets from the guides.
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal wire removed"
+}
+
 # Global routing removes the wires of the nets that it routes again, and detailed routing routes
 # only the nets without wires. It moves another net only where a marker needs it.
 global_route -end_incremental

@@ -79,11 +79,13 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
 	$(FLOW_ORFS) do-route
 	touch $@
 
-# the ECO round starts again from the filled routed database and writes 5_route.odb
+# the ECO round starts again from the filled routed database and writes 5_route.odb, routing
+# every net again if routing the changed nets alone stops
 $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
 	rm -f $(FLOW_STAMPS)/eco-* $(FLOW_STAMPS)/final-*
 	$(FLOW_ORFS) clean_finish
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_all ECO_ROUTE_ALL=1
 	touch $@
 
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_KEY): $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY)
