@@ -89,3 +89,19 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - 1,139 hold buffers after the tree
+   * - ``eco_incremental``
+     - ECO stage on ``floorplan_gap``
+     - +10.7 (flow)
+     - 0
+     - +5.9 (flow)
+     - 0
+     - 0 router markers
+     - 239 nets routed again, 3 untouched nets moved
+   * - ``closure_first``
+     - ECO stage, stopped
+     - +4.4 (routed)
+     - 0
+     - +2.4 (routed)
+     - 0
+     - DRT-1231 in the ECO stage
+     - 1,139 hold buffers after the tree, 124 at global route

@@ -9,49 +9,40 @@ yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design of run `release`, flip-flops coloured by unit: tile-buffer banks in two rows of three pairs with their
+The picture shows the routed design of run `closure`, flip-flops coloured by unit: tile-buffer banks in two rows of three pairs with their
 channels, the halo cache under the read-port pins, the write-back buffer on the east side and the
 keep-out (red) at the north-east corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `1b741b3` (see *Lamu-ISP
-Specification*, section RTL freeze): a later RTL change needs a reason from a report, a review or a
-failing test. The frozen RTL was taken from a clean clone through synthesis, placement, clock tree,
-routing, the ECO round, fill and GDS (run `release`, flow commits up to `33c4b63`), and `make
-signoff` built the views and ran the whole `signoff` run in both modes and the own checks on that
-database. The second whole run, on commit `e738344` with the open items brought up to date, ends
-**SIGNOFF OPEN**: every check passes except routing, which has one M4 spacing marker where the halo
-cache sits on the top edge of pong bank 0, and which stands in `signoff/pending` with its cause. The
-fix is a gap between the two macros in the floorplan, which needs a run from the floorplan and has
-not been made. The lock check reads N/A in that clone, which has no locked copy beside it; in this
-repository's own tree it compares. Timing and power figures rest on the SRAMs' typical-only views
-and are estimates.
+@STATUS@
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +12.2 ps, routed and extracted | `release`, whole `signoff` |
-| hold at SS and FF | 0 ps | +3.5 ps at FF, +17.6 ps at SS | `release`, whole `signoff` |
-| clock | port-register skew, clock-pin slew | port skew 23.7 ps, clock slew 37.3 ps | `release`, whole `signoff` |
-| slew, capacitance and fanout | Liberty's | met in both modes | `release`, whole `signoff` |
-| tile time | 600 cycles | 543 cycles | bench `workload` |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | @SETUP@ | `closure`, whole `signoff` |
+| hold at SS and FF | 0 ps | @HOLD@ | `closure`, whole `signoff` |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | @CLOCK@ | `closure`, whole `signoff` |
+| slew, capacitance and fanout | Liberty's | @ELECTRICAL@ | `closure`, whole `signoff` |
+| tile time | 600 cycles | 543 cycles | `closure`, whole `signoff` (bench `workload`) |
 | latency, tile-buffer read to write-back write | 10 cycles | 10 cycles, asserted on every word | every bench run |
-| SLVT share | 25% of instances | 6.1% routed | `release`, `check_slvt.tcl` |
-| cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `release`, `check_cells.tcl` |
-| size | about 50,000 instances | 47,489 synthesized, 50,865 placed cells when routed | `release` |
-| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 51.8% at the floorplan | `release`, `check_floorplan.tcl` |
-| keep-out | 28 x 22 um, no cells, no M1-M4 | met | `check_floorplan.tcl` on the routed database |
-| pin edges | AXI north, register port west | met | `check_floorplan.tcl` |
-| routing | M1-M7 for signals, no marker | one M4 spacing marker at the halo cache's lowest pin | `release`, whole `signoff` |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate | `release`, whole `signoff` |
-| power on the workload | | 109.7 mW, 87.0 mW of it in the SRAMs, an estimate | `release`, whole `signoff` |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `release`, whole `signoff` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `release`, whole `signoff` |
-| coverage | 90% of lines and branches | 100% and 99.7% | `release`, whole `signoff` |
-| scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `release`, `scan_shift.sh` |
+| SLVT share | 25% of instances | @SLVT@ | `closure`, `check_slvt.tcl` |
+| cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `closure`, `check_cells.tcl` |
+| size | about 50,000 instances | 47,475 synthesized, @PLACED@ placed cells when routed | `closure`, whole `signoff` |
+| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 51.8% at the floorplan | `closure`, whole `signoff` and `check_floorplan.tcl` |
+| keep-out | 28 x 22 um, no cells, no M1-M4 | met | `closure`, `check_floorplan.tcl` on the routed database |
+| pin edges | AXI north, register port west | met | `closure`, `check_floorplan.tcl` |
+| macro spacing | 0.072 um from every signal pin to another macro | @SPACING@ | `closure`, `check_floorplan.tcl` |
+| routing | M2-M7 for signals, no marker | @ROUTING@ | `closure`, whole `signoff` |
+| static IR drop | 3% per rail | @IR@ | `closure`, whole `signoff` |
+| power on the workload | | @POWER@ | `closure`, whole `signoff` |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | @DECKS@ | `closure`, whole `signoff` |
+| mutants | 85% of 30, 70% of 20 in control | @MUTANTS@ | `closure`, whole `signoff` |
+| coverage | 90% of lines and branches | @COVERAGE@ | `closure`, whole `signoff` |
+| scan | 16 chains, one domain each | @SCAN@ | `closure`, `scan_shift.sh` |
+| hold buffers | | @HOLDBUF@ | `closure`, `hold_buffers.tcl` |
 
-The second whole run's figures are in `runs/signoff.csv`, and the run records in `runs/` give the
-flow's own figures stage by stage (`runs/release.rst`).
+The whole run's figures are in `runs/signoff.csv`, and `runs/closure.rst` gives the flow's own
+figures stage by stage and the worst paths.
 
 ### Known weaknesses
 
@@ -68,9 +59,11 @@ flow's own figures stage by stage (`runs/release.rst`).
 - The IR-drop analysis places the bump array symmetrically on the die and takes each bump as a
   16 um pad; another phase of the SoC's array moves the worst point (*Lamu-ISP Integration Notes*,
   section IR-drop share).
-- The ECO stage routes every net again from the guides, because detailed routing on the routed
-  database routed every net again beside the old wires. Its blockage over a routing marker did not
-  move the wire at the halo cache (`runs/release.rst`).
+- @ECOWEAK@
+- The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the
+  tree than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
+- The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each
+  wire across it. A later metal-only change must do the same (`runs/eco_incremental.rst`).
 
 ## Tools
 
@@ -96,9 +89,10 @@ the placed database.
 | `make bench` | `signoff` on the testbench alone |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final` | clock tree, routing, the ECO round, fill and GDS |
-| `make eco` | the ECO round on the routed database: repair on extracted parasitics and routing again |
+| `make eco` | the ECO round on the routed database: repair on extracted parasitics, then routing of the changed nets, or of every net if that stops |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order and cell list into `build/views` |
-| `make signoff` | everything from a clean checkout to GDS, the views, the whole `signoff` run and the own checks |
+| `make signoff` | everything from a clean checkout to GDS, the views, the whole `signoff` run and the own checks, failing unless `signoff` ends SIGNOFF PASS and every own check passes |
+| `make record` | a whole `signoff` run on the built design that renews `runs/signoff.csv` |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
 
