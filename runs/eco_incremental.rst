@@ -131,10 +131,31 @@ Pin access (about 10 minutes on four threads) covers every cell, and the first t
 iterations took about 11 minutes each, because they visit every tile of the die even where no net
 lacks a wire.
 
+Closure database
+----------------
+
+On the routed database of the closure runs the same stage repaired 102 cells and took 179 nets to
+route, and detailed routing stopped in its first iteration, once on ten threads (run
+``closure_first``) and once on eleven (run ``closure``), each time on the same pin of a register
+that the round had not touched::
+
+    eco: 102 cells added, resized or moved
+    eco: 179 nets to route
+    [ERROR DRT-1231] Pin u_register_file.height\[4\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 111 DRT-1231
+
+The flow now runs the stage a second time with ``ECO_ROUTE_ALL = 1`` when the first stops. That
+run repeats the repair from ``5_3_fillcell.odb``, removes every signal wire and routes all nets from
+the guides, as the former stage did, so the release database was routed in full. The cause of the
+missing access point was not found, and whether the register stands beside a cell that the round
+moved was not checked. Removing the wires of every net on the cells next to a changed cell was not
+tried.
+
 Not checked
 -----------
 
-The final stage and sign-off were not run on the new database. The stage's repair prints
+On run ``floorplan_gap``'s database the final stage and sign-off were not run on the new database.
+The stage's repair prints
 ``EST-0027 no estimated parasitics. Using wire load models.`` before ``repair_design``, as the
 former stage does, and this was not examined. The margins in ``flow/eco.mk`` (8 ps setup, 6 ps
 hold) were left as they were, and only its comment changed with the committed stage. The
