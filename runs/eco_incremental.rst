@@ -146,7 +146,10 @@ that the round had not touched::
 
 The flow now runs the stage a second time with ``ECO_ROUTE_ALL = 1`` when the first stops. That
 run repeats the repair from ``5_3_fillcell.odb``, removes every signal wire and routes all nets from
-the guides, as the former stage did, so the release database was routed in full. The cause of the
+the guides, as the former stage did, so the release database was routed in full. The new flow was
+first tried on ``closure_first``'s routed database in its own work tree, on four threads (``make
+eco FLOW_CORES=4``). The first run stopped on the same pin, and the second routed all 50,223 nets
+with no marker left (setup +6.53 ps, hold +4.76 ps, the stage's own extraction). The cause of the
 missing access point was not found, and whether the register stands beside a cell that the round
 moved was not checked. Removing the wires of every net on the cells next to a changed cell was not
 tried.
