@@ -94,6 +94,44 @@ A trial of the clock-tree stage with the reordering, on run ``floorplan_gap``'s 
 
 The scan shift simulation passed through all 16 chains of a reordered copy of that database.
 
+In the closure run, on the same post-tree database, by stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Class
+     - Tree
+     - Global route
+     - ECO
+   * - scan shift, alone or with other pins
+     - 390
+     - 43
+     - 2
+   * - AXI inputs
+     - 495
+     - 41
+     - 2
+   * - register port and other inputs
+     - 23
+     - 4
+     - 0
+   * - register to register
+     - 207
+     - 5
+     - 0
+   * - through logic, alone or with a register
+     - 24
+     - 31
+     - 0
+   * - total
+     - 1,139
+     - 124
+     - 4
+
+Run ``release`` had 2,291, 186 and 17 in the same stages, 2,494 in all, and the closure run has
+1,267.
+
 Not fixed
 ---------
 
