@@ -87,9 +87,9 @@ covers each one.
      - Each SRAM clock arrives about 40 ps before the clock of the flip-flops that drive its
        inputs. The fix was first written as 40 ps after, which adds to the hold requirement
        instead of meeting it (finding 12).
-     - run record "Release run": ``scripts/clock_report.tcl`` gives an SRAM clock lead of 34 to
-       53 ps at FF and 70 to 110 ps at SS, the whole sign-off run gives +3.5 ps of hold at FF, and
-       the tree's repair added 2,291 hold buffers
+     - run record "Closure run": ``scripts/clock_report.tcl`` gives the SRAM clock lead at SS
+       and FF, the whole sign-off run gives +4.8 ps of hold at FF, and the tree's repair added
+       1,139 hold buffers after the scan chains were regrouped by leaf net
    * - 10
      - ``LANES`` chosen by cell count could miss throughput. Two lanes need at least 1,024 cycles a
        tile against 600, and as written would have computed half of each row.

@@ -105,3 +105,11 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - DRT-1231 in the ECO stage
      - 1,139 hold buffers after the tree, 124 at global route
+   * - ``closure``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 49,617 placed cells, 1,267 hold buffers in all

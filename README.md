@@ -15,34 +15,50 @@ keep-out (red) at the north-east corner.
 
 ## Status
 
-@STATUS@
+The design is **signed off**. `make signoff` on a clean clone of commit `2540878`, with `build/`
+empty and eleven threads, took the frozen RTL (commit `1b741b3`, see *Lamu-ISP Specification*,
+section RTL freeze) through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill
+and GDS, built the views, and ran the whole `signoff` run in both modes at both corners and the own
+checks in one piece (run `closure`, `runs/closure.rst`). It ended **SIGNOFF PASS** with 29 checks
+passed and frozen, antenna, rebuilt, levels and faults not applicable, every own check passed, and
+`signoff/pending` is empty. The figures below come from that run and commit. Timing and power
+figures rest on the SRAMs' typical-only views and are estimates.
+
+Closed in this round: the routing marker at the halo cache, by a gap between macros derived from
+the M4 spacing (*Lamu-ISP Specification*, section Floorplan, `runs/floorplan_gap.rst`); half of the
+hold buffers, by regrouping the scan chains by clock leaf after the tree (`runs/hold_buffers.rst`);
+an ECO stage that routes only the changed nets and keeps every other wire, with a fallback to
+routing every net (`runs/eco_incremental.rst`); and a `make signoff` that fails unless `signoff` ends
+SIGNOFF PASS and every own check passes. Open: the ECO stage's routing of the changed nets alone
+stopped on DRT-1231 on the closure database, so that database was routed in full; the AXI inputs
+keep about 500 hold buffers.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | @SETUP@ | `closure`, whole `signoff` |
-| hold at SS and FF | 0 ps | @HOLD@ | `closure`, whole `signoff` |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | @CLOCK@ | `closure`, whole `signoff` |
-| slew, capacitance and fanout | Liberty's | @ELECTRICAL@ | `closure`, whole `signoff` |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps, routed and extracted (shift mode +552 ps) | `closure`, whole `signoff` |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | `closure`, whole `signoff` |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | `closure`, whole `signoff` |
+| slew, capacitance and fanout | Liberty's | met in both modes | `closure`, whole `signoff` |
 | tile time | 600 cycles | 543 cycles | `closure`, whole `signoff` (bench `workload`) |
 | latency, tile-buffer read to write-back write | 10 cycles | 10 cycles, asserted on every word | every bench run |
-| SLVT share | 25% of instances | @SLVT@ | `closure`, `check_slvt.tcl` |
+| SLVT share | 25% of instances | 6.3% routed | `closure`, `check_slvt.tcl` |
 | cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `closure`, `check_cells.tcl` |
-| size | about 50,000 instances | 47,475 synthesized, @PLACED@ placed cells when routed | `closure`, whole `signoff` |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 placed cells when routed | `closure`, whole `signoff` |
 | die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 51.8% at the floorplan | `closure`, whole `signoff` and `check_floorplan.tcl` |
 | keep-out | 28 x 22 um, no cells, no M1-M4 | met | `closure`, `check_floorplan.tcl` on the routed database |
 | pin edges | AXI north, register port west | met | `closure`, `check_floorplan.tcl` |
-| macro spacing | 0.072 um from every signal pin to another macro | @SPACING@ | `closure`, `check_floorplan.tcl` |
-| routing | M2-M7 for signals, no marker | @ROUTING@ | `closure`, whole `signoff` |
-| static IR drop | 3% per rail | @IR@ | `closure`, whole `signoff` |
-| power on the workload | | @POWER@ | `closure`, whole `signoff` |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | @DECKS@ | `closure`, whole `signoff` |
-| mutants | 85% of 30, 70% of 20 in control | @MUTANTS@ | `closure`, whole `signoff` |
-| coverage | 90% of lines and branches | @COVERAGE@ | `closure`, whole `signoff` |
-| scan | 16 chains, one domain each | @SCAN@ | `closure`, `scan_shift.sh` |
-| hold buffers | | @HOLDBUF@ | `closure`, `hold_buffers.tcl` |
+| macro spacing | 0.072 um from every signal pin to another macro | closest pin 2.208 um away | `closure`, `check_floorplan.tcl` |
+| routing | M2-M7 for signals, no marker | no marker from the router or from `signoff` | `closure`, whole `signoff` |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate | `closure`, whole `signoff` |
+| power on the workload | | 109.6 mW, 87.0 mW of it in the SRAMs, an estimate | `closure`, whole `signoff` |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `closure`, whole `signoff` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `closure`, whole `signoff` |
+| coverage | 90% of lines and branches | 100% and 99.7% | `closure`, whole `signoff` |
+| scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `closure`, `scan_shift.sh` |
+| hold buffers | | 1,139 after the tree, 124 at global route, 4 in the ECO stage (2,494 in run `release`) | `closure`, `hold_buffers.tcl` |
 
-The whole run's figures are in `runs/signoff.csv`, and `runs/closure.rst` gives the flow's own
-figures stage by stage and the worst paths.
+`runs/signoff.csv` comes from a second whole run with `--record` on the same build, and
+`runs/closure.rst` gives the flow's own figures stage by stage and the worst paths.
 
 ### Known weaknesses
 
@@ -59,7 +75,10 @@ figures stage by stage and the worst paths.
 - The IR-drop analysis places the bump array symmetrically on the die and takes each bump as a
   16 um pad; another phase of the SoC's array moves the worst point (*Lamu-ISP Integration Notes*,
   section IR-drop share).
-- @ECOWEAK@
+- The ECO stage routes only the changed nets first, and on the closure database that stopped
+  on a pin without an access point (DRT-1231) on a register that the round had not touched. The
+  flow then ran the stage again with every net routed, so the released wires are not those of the
+  routing stage, and the cause was not found (`runs/eco_incremental.rst`).
 - The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the
   tree than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
 - The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each
