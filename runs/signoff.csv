@@ -1,15 +1,15 @@
 name,figure,value
 lamu_isp,bench_tile_cycles,543
-lamu_isp,cell_area_um2,7124.09
+lamu_isp,cell_area_um2,7035.84
 lamu_isp,core_area_um2,25110.4
 lamu_isp,die_area_um2,27084
 lamu_isp,excepted_endpoints,1388
 lamu_isp,exceptions,18
-lamu_isp,hold_slack_ns,0.003528
+lamu_isp,hold_slack_ns,0.004756
 lamu_isp,max_delays_ns,0.943
 lamu_isp,period_ns,0.943
-lamu_isp,power_mw,109.715
-lamu_isp,setup_slack_ns,0.012206
+lamu_isp,power_mw,109.644
+lamu_isp,setup_slack_ns,0.006534
 lamu_isp,synth_cells,47475
 lamu_isp,timed_endpoints,27218
-lamu_isp,wire_length_um,306888
+lamu_isp,wire_length_um,308970
