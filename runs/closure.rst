@@ -34,8 +34,8 @@ The stages gave:
      - +9.66
      - 2,916 links between leaf nets before the regrouping and 730 after, 1,139 hold buffers
    * - global route and repair
-     - above 0
-     - above 0
+     - +0.28
+     - +10.03
      - no overflow, 16.25% usage, 124 hold buffers
    * - detailed route, extracted
      - +4.40
