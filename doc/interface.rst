@@ -677,10 +677,46 @@ A reset of ``reg_clk`` alone:
 - keeps ``reg_ack`` low, so an access in progress or held is not acknowledged, and a request still
   high after the reset is served as a new access,
 - lets a frame already started run to its end with the configuration captured at its start. Its
-  end sets DONE if the register side is out of reset by then.
+  end sets DONE if the register side is out of reset by then,
+- sends no start event to the core, however short the pulse, so no frame starts.
 
 In the first cycle after either reset ends, a request on the register port is accepted, and the AXI
 ports accept read data and write responses.
+
+Reset timing
+------------
+
+Two figures bound how soon the register side follows a ``clk`` reset. Both count rising edges of
+``reg_clk`` after the change on ``rst_n``, with ``clk`` at 0.943 ns and ``reg_clk`` at 5.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Figure
+     - Edge
+     - Event
+   * - capture release limit
+     - 4th after ``rst_n`` falls
+     - A pending capture wait ends and START_IGNORED is set at this edge at the latest. STATUS
+       reads sampled after it show BUSY at 0 until a START is accepted again.
+   * - START restart limit
+     - 12th after ``rst_n`` rises
+     - A START sampled at this edge or later is accepted unless BUSY reads 1.
+
+The register side follows the core's reset level, which changes one ``clk`` edge before the core's
+flip-flops, through a two-stage synchronizer. After ``rst_n`` falls, the level falls at the fourth
+``clk`` edge at the latest, which is 3.8 ns later and so before the second ``reg_clk`` edge. The
+first synchronizer stage takes it at the first or second ``reg_clk`` edge, the second stage at the
+third, and the register side acts at the fourth. A configuration write held by the wait is sampled
+again at the fifth edge and acknowledged in the cycle after it. The stretch holds the level low for
+at least 32 ``clk`` cycles (30.2 ns), which contain six ``reg_clk`` edges, so a one-cycle pulse on
+``rst_n`` is seen as surely as a long one.
+
+After ``rst_n`` rises, the level rises at the 35th ``clk`` edge at the latest, which is 33.0 ns
+later and so before the eighth ``reg_clk`` edge. The first stage takes it by the eighth edge and the
+second by the ninth, where the register side sees the reset end. A START is refused at that edge and
+at the two after it, so one sampled at the twelfth edge or later is accepted.
 
 Requests that meet
 ==================

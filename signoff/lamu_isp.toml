@@ -92,3 +92,9 @@ from = ["u_register_file.width", "u_register_file.height", "u_register_file.thre
         "u_register_file.dst_addr_high", "u_register_file.dst_addr_low", "u_register_file.dst_stride",
         "u_register_file.coefficient[*].high_word", "u_register_file.coefficient[*].low_word"]
 reason = "configuration is held still by the register port from an accepted START until the capture acknowledge, and is captured by a clock gate that the synchronized start event opens"
+
+# coverage
+[[coverage.exclude]]
+module = "lamu_isp"
+text = ["bound_queue[0] <= bound_queue_count == 2'd2 ? bound_queue[1] : row_index;"]
+reason = "The latency check's row queue holds two rows only in the cycle after the window generator takes a row at word 16 of the row before. In that cycle the window generator is at word 0 of the new row, so row_ready is low and no row is pushed while the old one is popped. The exclusion takes the whole line, whose one-row arm the bench reaches."

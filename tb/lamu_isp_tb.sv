@@ -10,6 +10,11 @@ module lamu_isp_tb;
   localparam int FRAME_TIMEOUT = 20000;
   localparam int TILE_CYCLES = 32 * (64 / 4 + 1);
 
+  // reg_clk edges after a reset pin changes, from Lamu-ISP Interface, section Resets
+  localparam int REGISTER_RESET_EDGES = 3;
+  localparam int CAPTURE_RELEASE_LIMIT = 4;
+  localparam int START_RESTART_LIMIT = 12;
+
   // case file fields
   localparam int FIELD_WIDTH = 0;
   localparam int FIELD_HEIGHT = 1;
@@ -188,6 +193,10 @@ module lamu_isp_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  int register_edges = 0;
+  always @(posedge reg_clk)
+    register_edges <= register_edges + 1;
+
   // expected core reset
   // the core takes its reset at the fourth clk edge after rst_n falls and leaves it at the 35th
   // after rst_n rises, so a pulse seen at one edge holds it for 32 edges; rst_n moves only on
@@ -210,11 +219,19 @@ module lamu_isp_tb;
   // reset pin drivers
   // a process woken by a rising edge can move a signal before or after the design samples it at
   // that edge, so the reset pins change on falling edges, and the caller keeps its own timing
+  int core_fall_edge = 0;
+  int core_rise_edge = 0;
+  int register_fall_edge = 0;
+
   task automatic drive_core_reset(logic level);
     fork
       begin
         @(negedge clk);
         rst_n = level;
+        if (level)
+          core_rise_edge = register_edges;
+        else
+          core_fall_edge = register_edges;
       end
     join_none
   endtask
@@ -224,6 +241,8 @@ module lamu_isp_tb;
       begin
         @(negedge reg_clk);
         reg_rst_n = level;
+        if (!level)
+          register_fall_edge = register_edges;
       end
     join_none
   endtask
@@ -233,8 +252,10 @@ module lamu_isp_tb;
       begin
         @(negedge clk);
         rst_n = 1'b0;
+        core_fall_edge = register_edges;
         @(negedge clk);
         rst_n = 1'b1;
+        core_rise_edge = register_edges;
       end
     join_none
   endtask
@@ -863,6 +884,17 @@ module lamu_isp_tb;
     irq_sampled <= irq;
   end
 
+  // irq held low over a span that a test marks
+  logic irq_low_expected = 1'b0;
+  string irq_low_reason = "";
+
+  always @(posedge clk) begin
+    if (irq_low_expected && irq) begin
+      fail({irq_low_reason, ": irq high after the reset cleared IRQ_ENABLE"});
+      irq_low_expected = 1'b0;
+    end
+  end
+
   // register port driver
   // an access is presented on a falling edge and its acknowledge read on a falling edge; reg_req
   // stays high through the rising edge that ends the acknowledge cycle and falls on the next
@@ -885,6 +917,7 @@ module lamu_isp_tb;
   int accesses_done = 0;
   logic [31:0] access_result = 32'h0;
   realtime last_ack_time = 0.0;
+  int last_ack_edge = 0;
 
   function automatic int register_cycles(realtime later, realtime earlier);
     return $rtoi((later - earlier) / REGISTER_PERIOD + 0.5);
@@ -911,6 +944,7 @@ module lamu_isp_tb;
         if (reg_ack) begin
           access_result = reg_rdata;
           last_ack_time = $realtime;
+          last_ack_edge = register_edges;
           if (access_late) begin
             access_stage = ACCESS_HELD;
           end else begin
@@ -1052,39 +1086,45 @@ module lamu_isp_tb;
   endtask
 
   realtime start_ack_time = 0.0;
+  int start_ack_edge = 0;
 
   task automatic start_frame(int slot, logic [31:0] control, output logic accepted);
     logic [31:0] status;
     register_write(ADDRESS_CONTROL, control | CONTROL_START);
     start_ack_time = last_ack_time;
+    start_ack_edge = last_ack_edge;
     register_read(ADDRESS_STATUS, status);
     accepted = (status & STATUS_START_IGNORED) == 0;
   endtask
 
   // START repeated until accepted after a clk reset
-  // the register side refuses it until two cycles after it sees the reset end, which its
-  // synchronizer and the six cycles of one attempt put within 14 cycles of RREADY rising
+  // the first START waits for the START restart limit when that edge is still ahead, so that it
+  // tests the limit itself, and a START refused at or after the limit fails
   task automatic start_when_allowed(int slot, logic [31:0] control, string what);
     logic accepted;
     int refused;
-    real delay;
+    int sampled;
     refused = 0;
+    if (register_edges + 2 < core_rise_edge + START_RESTART_LIMIT)
+      wait_register_cycles(core_rise_edge + START_RESTART_LIMIT - register_edges - 1);
     start_frame(slot, control, accepted);
+    sampled = start_ack_edge - core_rise_edge;
     while (!accepted) begin
       refused++;
+      if (sampled >= START_RESTART_LIMIT)
+        fail($sformatf("%s: START refused at reg_clk edge %0d after rst_n rose, the START restart limit is edge %0d",
+                       what, sampled, START_RESTART_LIMIT));
       if (refused > 40) begin
         fail({what, ": every START is ignored"});
         finish_bench();
       end
       register_write(ADDRESS_STATUS, STATUS_START_IGNORED);
       start_frame(slot, control, accepted);
+      sampled = start_ack_edge - core_rise_edge;
     end
-    delay = (start_ack_time - rready_rise_time) / REGISTER_PERIOD;
-    $display("%s: START accepted %0.1f reg_clk cycles after RREADY rose, %0d refused before", what, delay, refused);
-    if (m_axi_rready !== 1'b1 || delay < 0.0)
+    $display("%s: START accepted at reg_clk edge %0d after rst_n rose, %0d refused before", what, sampled, refused);
+    if (m_axi_rready !== 1'b1 || start_ack_time < rready_rise_time)
       fail({what, ": START accepted while the core is in reset"});
-    else if (refused != 0 && delay > 14.0)
-      fail($sformatf("%s: START refused until %0.1f reg_clk cycles after the core left reset", what, delay));
   endtask
 
   task automatic start_checked(int slot, logic [31:0] control);
@@ -1208,7 +1248,9 @@ module lamu_isp_tb;
     logic [31:0] status;
     @(posedge reg_clk);
     drive_core_reset(1'b0);
-    wait_register_cycles(8);
+
+    // rst_n falls before the next reg_clk edge, so the read is sampled after the capture release limit
+    wait_register_cycles(CAPTURE_RELEASE_LIMIT);
     fill_destination(slot);
     register_read(ADDRESS_STATUS, status);
     if (status & (STATUS_BUSY | STATUS_DONE))
@@ -1268,10 +1310,10 @@ module lamu_isp_tb;
     register_check(ADDRESS_STATUS, 32'h0, "STATUS after an idle clk reset");
   endtask
 
-  task automatic register_reset_pulse();
+  task automatic register_reset_pulse(int cycles);
     @(posedge reg_clk);
     drive_register_reset(1'b0);
-    wait_register_cycles(6);
+    wait_register_cycles(cycles);
     drive_register_reset(1'b1);
     starts_since_register_reset = 0;
   endtask
@@ -1294,7 +1336,7 @@ module lamu_isp_tb;
     logic [31:0] data;
     wait_responses(slot, 6);
     $display("reg_clk reset mid-frame after %0d STARTs since the last reg_clk reset", starts_since_register_reset);
-    register_reset_pulse();
+    register_reset_pulse(6);
     register_check(ADDRESS_WIDTH, 32'h0, "first access after the reg_clk reset");
     check_register_reset_values("registers after the reg_clk reset");
     finish_frame(slot, 32'h0);
@@ -1305,12 +1347,97 @@ module lamu_isp_tb;
 
   task automatic register_reset_idle(int slot);
     $display("reg_clk reset while idle after %0d STARTs since the last reg_clk reset", starts_since_register_reset);
-    register_reset_pulse();
+    register_reset_pulse(6);
     register_check(ADDRESS_STATUS, 32'h0, "first access after an idle reg_clk reset");
     expect_no_traffic(300, "idle reg_clk reset");
     register_check(ADDRESS_STATUS, 32'h0, "STATUS after an idle reg_clk reset");
     check_register_reset_values("registers after an idle reg_clk reset");
     configure(slot, 1'b1);
+  endtask
+
+  // one-cycle reg_rst_n pulse, with a STATUS read first sampled at the one edge in reset
+  // the register domain is in reset at the third reg_clk edge after the pin falls and leaves it at
+  // the third after the pin rises, so the read is served once, at the fourth edge
+  task automatic register_pulse_read(logic [31:0] expected, string what);
+    logic [31:0] status;
+    register_reset_pulse(1);
+    @(posedge reg_clk);
+    register_read(ADDRESS_STATUS, status);
+    if (last_ack_edge - register_fall_edge != REGISTER_RESET_EDGES + 1)
+      fail($sformatf("%s: STATUS read in the reset cycle acknowledged at reg_clk edge %0d after reg_rst_n fell, expected %0d",
+                     what, last_ack_edge - register_fall_edge, REGISTER_RESET_EDGES + 1));
+    if (status != expected)
+      fail($sformatf("%s: STATUS %h in the first access after the pulse, expected %h", what, status, expected));
+
+    // DONE and IRQ_ENABLE clear at the edge in reset, and irq follows one reg_clk edge and at most
+    // four clk edges later
+    @(posedge reg_clk);
+    irq_low_reason = what;
+    irq_low_expected = 1'b1;
+
+    poll_status(32'h0, 16, what);
+    foreach (status_trace[index])
+      if (status_trace[index] != expected)
+        fail($sformatf("%s: STATUS read %0d after the pulse shows %h, expected %h", what, index, status_trace[index], expected));
+    register_check(ADDRESS_ID, IDENTIFIER, {what, ": ID"});
+    check_register_reset_values({what, ": registers"});
+  endtask
+
+  // one-cycle reg_rst_n pulse during a frame, with DONE, READ_ERROR, START_IGNORED and irq set
+  task automatic register_pulse_mid_frame(int slot);
+    logic [31:0] status;
+    fill_destination(slot);
+    start_checked(slot, CONTROL_IRQ_ENABLE);
+    note_start();
+    wait_status(STATUS_DONE, STATUS_DONE, FRAME_TIMEOUT, "frame before a short reg_clk reset", status);
+    note_done();
+    compare_destination(slot);
+    wait_irq(1'b1, 10, "frame before a short reg_clk reset");
+
+    read_error_beats = '{read_beats_returned + 30};
+    start_checked(slot, CONTROL_IRQ_ENABLE);
+    note_start();
+    register_write(ADDRESS_CONTROL, CONTROL_IRQ_ENABLE | CONTROL_START);
+    wait_status(STATUS_READ_ERROR, STATUS_READ_ERROR, FRAME_TIMEOUT, "read error before a short reg_clk reset", status);
+    wait_responses(slot, 6);
+    register_check(ADDRESS_STATUS, STATUS_BUSY | STATUS_DONE | STATUS_READ_ERROR | STATUS_START_IGNORED,
+                   "STATUS before a short reg_clk reset mid-frame");
+    if (!irq)
+      fail("short reg_clk reset mid-frame: irq low before the pulse");
+    $display("short reg_clk reset mid-frame after %0d STARTs since the last reg_clk reset", starts_since_register_reset);
+
+    register_pulse_read(STATUS_BUSY, "short reg_clk reset mid-frame");
+
+    // the frame ends with the configuration captured at its START, and its DONE raises no irq
+    finish_frame(slot, 32'h0);
+    note_done();
+    irq_low_expected = 1'b0;
+
+    configure(slot, 1'b1);
+    complete_frame(slot);
+  endtask
+
+  // one-cycle reg_rst_n pulse while idle, with DONE and irq set and the start toggle at 1
+  task automatic register_pulse_idle(int slot);
+    logic [31:0] status;
+    if (starts_since_register_reset % 2 == 1)
+      complete_frame(slot);
+    fill_destination(slot);
+    start_checked(slot, CONTROL_IRQ_ENABLE);
+    note_start();
+    wait_status(STATUS_DONE, STATUS_DONE, FRAME_TIMEOUT, "frame before a short reg_clk reset", status);
+    note_done();
+    compare_destination(slot);
+    wait_irq(1'b1, 10, "frame before a short reg_clk reset");
+    $display("short reg_clk reset while idle after %0d STARTs since the last reg_clk reset", starts_since_register_reset);
+
+    register_pulse_read(32'h0, "short reg_clk reset while idle");
+    expect_no_traffic(300, "short reg_clk reset while idle");
+    register_check(ADDRESS_STATUS, 32'h0, "STATUS after a short reg_clk reset while idle");
+    irq_low_expected = 1'b0;
+
+    configure(slot, 1'b1);
+    complete_frame(slot);
   endtask
 
   // tests
@@ -1697,6 +1824,8 @@ module lamu_isp_tb;
   localparam int STEP_REGISTER_IDLE = 9;
   localparam int STEP_CORE_PULSE_AT_START = 10;
   localparam int STEP_CORE_PULSE_IDLE = 11;
+  localparam int STEP_REGISTER_PULSE_MID_FRAME = 12;
+  localparam int STEP_REGISTER_PULSE_IDLE = 13;
 
   // a negative delay asserts the reset before the START, which the register side then still accepts
   task automatic core_reset_at_start(int slot, int delay);
@@ -1710,7 +1839,7 @@ module lamu_isp_tb;
       drive_core_reset(1'b0);
     end
     register_write(ADDRESS_WIDTH, 32'(field(slot, FIELD_WIDTH)));
-    wait_register_cycles(8);
+    wait_register_cycles(CAPTURE_RELEASE_LIMIT);
     fill_destination(slot);
     register_read(ADDRESS_STATUS, status);
     $display("clk reset %0d cycles after START: STATUS %h", delay, status);
@@ -1728,7 +1857,7 @@ module lamu_isp_tb;
     logic accepted;
     @(posedge reg_clk);
     drive_core_reset(1'b0);
-    wait_register_cycles(8);
+    wait_register_cycles(CAPTURE_RELEASE_LIMIT);
     start_frame(slot, 32'h0, accepted);
     register_read(ADDRESS_STATUS, status);
     if (accepted || status != STATUS_START_IGNORED)
@@ -1763,10 +1892,9 @@ module lamu_isp_tb;
   // START, with a configuration write held behind the START
   task automatic core_pulse_at_start(int slot);
     int started;
+    int released;
     logic [31:0] status;
     logic [31:0] threshold;
-    realtime start_ack;
-    real held;
     fill_destination(slot);
     threshold = 32'(field(slot, FIELD_THRESHOLD)) ^ 32'h5;
     rready_low_last = 0;
@@ -1780,14 +1908,16 @@ module lamu_isp_tb;
         pulse_core_reset();
       end
     join
-    start_ack = last_ack_time;
     register_write(ADDRESS_THRESHOLD, threshold);
-    held = (last_ack_time - start_ack) / REGISTER_PERIOD;
+    released = last_ack_edge - core_fall_edge;
     register_read(ADDRESS_STATUS, status);
-    $display("short clk reset at START: THRESHOLD write acknowledged %0.1f reg_clk cycles after the START, then STATUS %h",
-             held, status);
-    if (held > 8.0)
-      fail($sformatf("short clk reset at START: the configuration write was held %0.1f reg_clk cycles, more than 8", held));
+    $display("short clk reset at START: THRESHOLD write acknowledged at reg_clk edge %0d after rst_n fell, then STATUS %h",
+             released, status);
+
+    // the held write is sampled again at the edge after the capture release limit, which raises reg_ack
+    if (released > CAPTURE_RELEASE_LIMIT + 1)
+      fail($sformatf("short clk reset at START: the held configuration write was acknowledged at reg_clk edge %0d after rst_n fell, later than edge %0d",
+                     released, CAPTURE_RELEASE_LIMIT + 1));
     if ((status & (STATUS_BUSY | STATUS_DONE | STATUS_START_IGNORED)) != STATUS_START_IGNORED)
       fail($sformatf("short clk reset at START: STATUS %h after the held write, expected START_IGNORED without BUSY", status));
 
@@ -1914,7 +2044,9 @@ module lamu_isp_tb;
       STEP_START, STEP_REGISTER_MID_FRAME, STEP_CONFIGURE,
       STEP_START, STEP_REGISTER_MID_FRAME, STEP_CONFIGURE,
       STEP_FRAME, STEP_START, STEP_REGISTER_MID_FRAME, STEP_CONFIGURE,
-      STEP_FRAME, STEP_REGISTER_IDLE, STEP_FRAME, STEP_FRAME, STEP_REGISTER_IDLE, STEP_FRAME
+      STEP_FRAME, STEP_REGISTER_IDLE, STEP_FRAME, STEP_FRAME, STEP_REGISTER_IDLE, STEP_FRAME,
+      // one-cycle reg_rst_n pulses mid-frame and while idle with the start toggle at 1
+      STEP_REGISTER_PULSE_MID_FRAME, STEP_REGISTER_PULSE_IDLE
     };
 
     foreach (steps[index]) begin
@@ -1940,6 +2072,8 @@ module lamu_isp_tb;
         STEP_REGISTER_IDLE: register_reset_idle(0);
         STEP_CORE_PULSE_AT_START: core_pulse_at_start(0);
         STEP_CORE_PULSE_IDLE: core_pulse_idle(0);
+        STEP_REGISTER_PULSE_MID_FRAME: register_pulse_mid_frame(0);
+        STEP_REGISTER_PULSE_IDLE: register_pulse_idle(0);
         default: fail("unknown reset step");
       endcase
     end
@@ -2031,7 +2165,7 @@ module lamu_isp_tb;
     // reg_clk reset with irq high
     if (!irq)
       fail("irq low before the reg_clk reset");
-    register_reset_pulse();
+    register_reset_pulse(6);
     register_check(ADDRESS_STATUS, 32'h0, "first access after the reg_clk reset");
     register_check(ADDRESS_CONTROL, 32'h0, "CONTROL after the reg_clk reset");
     wait_register_cycles(20);
@@ -2046,7 +2180,7 @@ module lamu_isp_tb;
     compare_destination(0);
     @(posedge reg_clk);
     drive_core_reset(1'b0);
-    wait_register_cycles(8);
+    wait_register_cycles(CAPTURE_RELEASE_LIMIT);
     register_check(ADDRESS_STATUS, STATUS_DONE, "STATUS during the clk reset");
     release_core_reset();
     register_check(ADDRESS_CONTROL, CONTROL_IRQ_ENABLE, "first access after the clk reset");
