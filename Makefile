@@ -2,6 +2,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/lamu_isp.toml
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 CELL_LIST = $(FLOW_WORK)/cells
 
 .PHONY: all ci ci-function ci-flow model cases bench function fourstate checks check-cells check-slvt early signoff scan-shift power-sources
@@ -60,7 +61,7 @@ ci-function: function fourstate
 ci-flow: checks early scan-shift power-sources
 
 # hand-off views from the routed database
-.PHONY: views routed-checks record
+.PHONY: views views-check views-check-cases routed-checks record
 VIEWS = build/views
 VIEW_SOURCE = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS)
 VIEW_TOOL = openroad -no_init -no_splash -threads 2 -exit
@@ -74,9 +75,57 @@ views: final
 	$(VIEW_SOURCE) VIEW_CORNER=SS $(VIEW_TOOL) flow/views/timing_model.tcl
 	$(VIEW_SOURCE) VIEW_CORNER=TT $(VIEW_TOOL) flow/views/timing_model.tcl
 	$(VIEW_SOURCE) VIEW_CORNER=FF $(VIEW_TOOL) flow/views/timing_model.tcl
-	cp flow/constraints/lamu_isp_func.sdc flow/constraints/lamu_isp_shift.sdc $(VIEWS)
+	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -P 3 -n 2 sh -c '$(VIEW_SOURCE) VIEW_MODE=$$0 VIEW_CORNER=$$1 $(VIEW_TOOL) flow/views/constraints.tcl'
 	cp flow/pin_order.cfg flow/cell_list.tcl $(VIEWS)
 	cp $(CELL_LIST)/*.txt $(VIEWS)/cells
+
+# each view read back in a fresh session with the installed kit alone, as the SoC reads it
+views-check: views
+	$(VIEW_SOURCE) $(VIEW_TOOL) flow/views/check_abstract.tcl
+	$(PYTHON_EXE) flow/views/check_layout.py $(VIEWS)
+	tclsh $(VIEWS)/cell_list.tcl $(VIEWS)/work/cells
+	diff -r $(VIEWS)/cells $(VIEWS)/work/cells
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=SS VIEW_SIDE=block $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=SS VIEW_SIDE=model $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=TT VIEW_SIDE=block $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=TT VIEW_SIDE=model $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=FF VIEW_SIDE=block $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	VIEW_DIR=$(VIEWS) VIEW_CORNER=FF VIEW_SIDE=model $(VIEW_TOOL) flow/views/check_timing_model.tcl
+	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -P 3 -n 2 sh -c 'VIEW_DIR=$(VIEWS) VIEW_MODE=$$0 VIEW_CORNER=$$1 $(VIEW_TOOL) flow/views/check_constraints.tcl'
+
+# every read-back stops on a faulty copy of its view, with the message that names the fault
+VIEW_CASES = $(VIEWS)/work/cases
+ABSTRACT_FAULTS = abstract_pin_moved abstract_pin_twice abstract_outline abstract_keepout_m3 abstract_keepout_m6
+LAYOUT_FAULTS = layout_cell_missing layout_keepout_m3
+TIMING_FAULTS = timing_arc_shifted timing_output_arc_shifted timing_arcs_removed timing_header
+
+views-check-cases: views-check
+	tclsh tests/cases/view_faults.tcl $(abspath $(VIEWS)) $(VIEW_CASES)
+	$(PYTHON_EXE) tests/cases/view_faults_layout.py $(abspath $(VIEWS)) $(VIEW_CASES)
+	for fault in $(ABSTRACT_FAULTS); do \
+	  if VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEW_CASES)/$$fault $(VIEW_TOOL) flow/views/check_abstract.tcl \
+	    > $(VIEW_CASES)/$$fault.log 2>&1; then echo "$$fault: passed"; exit 1; fi; \
+	  grep -F -f $(VIEW_CASES)/$$fault/expected $(VIEW_CASES)/$$fault.log || exit 1; \
+	done
+	for fault in $(LAYOUT_FAULTS); do \
+	  if $(PYTHON_EXE) flow/views/check_layout.py $(VIEW_CASES)/$$fault > $(VIEW_CASES)/$$fault.log 2>&1; \
+	    then echo "$$fault: passed"; exit 1; fi; \
+	  grep -F -f $(VIEW_CASES)/$$fault/expected $(VIEW_CASES)/$$fault.log || exit 1; \
+	done
+	for fault in $(TIMING_FAULTS); do \
+	  if VIEW_DIR=$(VIEW_CASES)/$$fault VIEW_CORNER=SS VIEW_SIDE=model $(VIEW_TOOL) flow/views/check_timing_model.tcl \
+	    > $(VIEW_CASES)/$$fault.log 2>&1; then echo "$$fault: passed"; exit 1; fi; \
+	  grep -F -f $(VIEW_CASES)/$$fault/expected $(VIEW_CASES)/$$fault.log || exit 1; \
+	done
+	tclsh $(VIEW_CASES)/cells_edited/cell_list.tcl $(VIEW_CASES)/cells_edited/work/cells
+	if diff -r $(VIEW_CASES)/cells_edited/cells $(VIEW_CASES)/cells_edited/work/cells > $(VIEW_CASES)/cells_edited.log; \
+	  then echo "cells_edited: passed"; exit 1; fi
+	grep -F -f $(VIEW_CASES)/cells_edited/expected $(VIEW_CASES)/cells_edited.log
+	if VIEW_DIR=$(VIEW_CASES)/constraints_delay VIEW_MODE=func VIEW_CORNER=SS $(VIEW_TOOL) flow/views/check_constraints.tcl \
+	  > $(VIEW_CASES)/constraints_delay.log 2>&1; then echo "constraints_delay: passed"; exit 1; fi
+	grep -F -f $(VIEW_CASES)/constraints_delay/expected $(VIEW_CASES)/constraints_delay.log
 
 # own checks on the clock tree and the routed design
 routed-checks: final
@@ -93,9 +142,9 @@ routed-checks: final
 	sh scripts/scan_shift.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/reports/asap7/lamu_isp/base/scan_chains_ordered.txt
 
 # The own checks run whatever the verdict, and make fails unless both pass.
-signoff: views
+signoff: views views-check
 	mkdir -p build/signoff
-	-bash -o pipefail -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/lamu_isp.log'
+	-bash -o pipefail -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/lamu_isp.log'
 	$(MAKE) routed-checks clock-report fourstate power-sources
 	tail -n 1 build/signoff/lamu_isp.log | grep '^SIGNOFF PASS'
 

@@ -113,3 +113,11 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - 49,617 placed cells, 1,267 hold buffers in all
+   * - ``views``
+     - views of ``closure`` read back
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - LEF, GDS, cell list, SDC and Liberty read back, models within 8 ps after their limits

@@ -9,17 +9,9 @@ puts "timing model: from $database at $corner, functional mode"
 
 # libraries of this corner alone
 # With several corners loaded, write_timing_model gives every view the slow corner's clock-to-output.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach flavour {L R SL} {
-  read_liberty $kit/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $kit/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $kit/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $kit/asap7sc7p5t_SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $kit/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
-read_liberty $kit/fakeram7_128x64.lib
-read_liberty $kit/fakeram_256x128.lib
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_liberty $corner
+set kit $platform/lib/NLDM
 read_db $database
 
 # view constraints
@@ -55,4 +47,23 @@ if {[regexp {^[1-4]_} [file tail $database]]} {
 # the model carries the tree's latency, and the clock source outside the block is the top's
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lamu_isp_$corner -cell_name lamu_isp $model
-puts "timing model: wrote $model"
+
+# The model takes the kit's nominal process, voltage and temperature but writes no operating
+# conditions, so the kit's own group for this corner follows them.
+set channel [open $kit/asap7sc7p5t_AO_LVT_${corner}_nldm_211120.lib.gz rb]
+zlib push gunzip $channel
+set header [read $channel 8000]
+close $channel
+if {![regexp {\n(\s*operating_conditions\s*\([^)]*\)\s*\{[^\}]*\}\s*\n\s*default_operating_conditions[^\n]*\n)} $header -> conditions]} {
+  utl::error FLW 47 "no operating conditions in the kit's $corner library"
+}
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {![regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$conditions" text]} {
+  utl::error FLW 48 "no nominal voltage in $model"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "timing model: wrote $model with [lindex [regexp -inline {operating_conditions\s*\(([^)]*)\)} $conditions] 1]"
