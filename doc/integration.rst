@@ -44,6 +44,16 @@ Both resets are synchronized inside the block. Both clocks must run while either
 the minimum reset lengths are given in *Lamu-ISP Interface*, section Resets. The two instances may
 share clock sources, but each needs its own resets if one camera pipe is to be reset alone.
 
+The resets need no order between them. At power-up both are held low until both clocks run, and
+each is then released on its own. ``rst_n`` must stay low for at least one ``clk`` period and
+``reg_rst_n`` for at least one ``reg_clk`` period. The register side leaves reset at the third
+``reg_clk`` edge after ``reg_rst_n`` rises and the core at the 35th ``clk`` edge after ``rst_n``
+rises, because the core reset is stretched to at least 32 cycles. A START written before the register
+side has seen the core leave reset is refused and sets START_IGNORED, so software either waits for
+BUSY and START_IGNORED to read 0 after its own reset sequence or repeats the START until it is
+taken. Each reset pin is timed only by a bound of one ``clk`` period on its wire to the first
+synchronizer stage, with no hold check, because the pin has no phase relation to either clock.
+
 NoC bridge
 ==========
 
@@ -67,6 +77,42 @@ fabric needs no knowledge of ``clk``.
 
 ``irq`` is a level in the ``clk`` domain with an output delay of 450 ps. An interrupt controller on
 another clock must synchronize it.
+
+Scan
+====
+
+The block holds 16 scan chains of ``SDFH`` flip-flops, stitched after placement and regrouped by
+clock leaf after the clock tree. Chains 0 to 14 shift on ``clk`` and chain 15 on ``reg_clk``, so no
+chain crosses a clock domain, and no chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0 to 14
+     - ``clk``
+     - 380 to 382 (5,717 in all)
+   * - 15
+     - ``reg_clk``
+     - 397
+
+``scan_in[n]`` enters chain n and ``scan_out[n]`` leaves it, on the south edge. The lengths come
+from run closure, and the shift simulation of the routed netlist passed every chain. The tester
+shifts at 100 MHz with ``scan_en`` high. The ``shift`` constraints time every scan port with 4.0 ns
+of external delay at a 10 ns period against the mean arrival of the chain's clock, and the shift
+setup slack is +552 ps at SS (run closure).
+
+``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree. It is held constant
+through each mode, high in ``shift`` and low in ``func``, so sign-off treats it as a case value and
+times no path from it. It must be switched with both clocks stopped, or at least 1.60 ns before the
+next rising edge of ``clk`` (1.37 ns for ``reg_clk``) and held 0.21 ns after it, which are the
+setup and hold of ``scan_en`` at SS in the Liberty view. These two arcs were not compared with the
+block's own timing. A capture cycle at the functional period after a shift therefore needs a longer first
+cycle, or the clocks stopped while ``scan_en`` falls. ``rst_n`` and ``reg_rst_n`` are held high
+through shift and capture.
 
 Keep-out
 ========
@@ -102,8 +148,25 @@ Pins
      - M5, M7
      -
 
-The exact pin order is handed over as a file. If an instance is mirrored, the pin order and the
-keep-out mirror with it, and the bridge must then stand at the mirrored position.
+The exact pin order is handed over as a file. Every pin's centre lies on the ASAP7 routing tracks in
+the block's own coordinates (M5 at 0.012 + 0.048 k um, M7 at 0.016 + 0.064 k um, M4 at 0.012 +
+0.048 k um and M6 at 0.016 + 0.064 k um from the origin).
+
+Orientation
+===========
+
+Both instances are placed unrotated (R0), each with its origin on a multiple of 0.192 um in x and
+y, so that every pin lands on the SoC's M4 to M7 tracks.
+
+Mirroring is not supported. A mirror about the vertical axis (MY) would reverse the west-to-east
+order of the north and south pins, move the register port, ``irq``, ``reg_clk`` and ``reg_rst_n``
+to the east edge, and move the keep-out, and with it the monitor and its wiring exit, to the
+north-west corner. The bridge would meet the AXI buses in reverse bit order. Because the die is
+232.74 um wide, which is 0.036 um past a whole number of M5 and of M7 pitches, the mirrored pins
+would lie 0.012 um off the M5 tracks, and no origin puts both M5 and M7 pins on their tracks at
+once. A mirror about the horizontal axis (MX) or a rotation by 180 degrees would put the AXI pins
+and the keep-out on the south edge, away from the bridge, and the 116.37 um height is likewise off
+the M4 and M6 track pitches. The two instances therefore differ only in their origin.
 
 Hand-off views
 ==============
@@ -126,14 +189,27 @@ Hand-off views
    * - SPEF
      - extracted parasitics for each corner
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` and ``shift``, one file for each mode and corner, written
+       resolved from the routed database, so that each port budget names the register clock pin
+       nearest the mean clock arrival at that corner, as sign-off times the corner
    * - pin order
      - the order of every pin on each edge
    * - cell-list script
-     - the script that builds the approved cell list from the installed ASAP7 Liberty files
+     - the script that builds the approved cell list from the installed ASAP7 Liberty files, and the
+       lists it built for the block
 
-The SoC's own logic around the block must use the same approved list, and the script gives it from
-the installed libraries.
+``make views`` writes every view into ``build/views`` from the signed-off database, and ``make
+views-check`` reads each back in a fresh session with only the installed ASAP7 files and the views,
+as the SoC reads them. The Liberty views model the ``func`` mode with ``scan_en`` free, so they also
+carry the setup and hold of ``scan_en`` and of the scan ports. They are written from the ``func``
+constraints without the input driving cell, so each arc's delay starts at the port, and the SoC
+times its own driver up to the pin.
+
+The SoC's own logic around the block, the NoC bridge and the monitor's wiring included, must use
+the same approved cell list. ``flow/cell_list.tcl`` builds it from the installed ASAP7 Liberty
+files into ``approved_cells.txt``, ``dont_use_cells.txt``, ``removed_cells.txt`` and
+``physical_cells.txt``. Those built for the block are handed over beside the script, and the SoC's
+synthesis and repair take ``dont_use_cells.txt`` as their do-not-use list.
 
 IR-drop share
 =============
@@ -148,52 +224,136 @@ block's M9 straps over a pad of at least 16 um. The bump array was placed symmet
 for the analysis (see *Lamu-ISP Specification*, section Power grid and IR drop). Another phase of
 the array moves the worst point, and the SoC must then repeat the analysis.
 
+The signed-off block drops 1.96% on VDD and 2.08% on VSS, both at tile-buffer macros in the south
+row, so the SoC counts 2.08% of the supply as the block's share on either rail. The
+analysis draws 87.0 mW in the macros, which counts their power about twice (*Lamu-ISP
+Specification*, section Power grid and IR drop), so the block's share errs high.
+
 Figures
 =======
 
-The figures below are filled in from the signed-off runs. Estimates come from *Lamu-ISP
-Specification*, and those that rest on the typical-only SRAM views are marked.
+The figures below come from run closure on commit ``2540878`` (the whole ``signoff`` run and the
+own checks of ``make signoff``) unless another run is named. Timing, power and IR figures rest on
+the SRAMs' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 42 26 32
 
    * - Figure
-     - Estimate or limit
+     - Limit or estimate
      - Measured
-   * - die size (um)
-     - 238.6 x 119.3 (estimate)
-     - to be measured
+   * - die (um)
+     - 2:1, 27,085 um2 at most
+     - 232.74 x 116.37 (27,084 um2)
+   * - core (um)
+     -
+     - 224.10 x 112.05, inset 4.32 east and west, 2.16 north and south
    * - instances
-     - about 50,000 (estimate)
-     - to be measured
+     - about 50,000
+     - 47,475 synthesized, 49,617 logic cells routed, 3,072 taps
+   * - macros
+     - 14
+     - 13 ``fakeram7_128x64``, 1 ``fakeram_256x128``
    * - utilization outside the keep-out
-     - 52% at the start
-     - to be measured
-   * - setup slack at SS, 943 ps (ps)
+     - 52% at the floorplan
+     - 51.8% at the floorplan, 53.7% routed
+   * - power in ``func`` on the workload, TT (mW)
+     -
+     - 109.6, of which 87.0 in the macros (42.0 from their Liberty views and 45.0 assumed)
+   * - static IR drop, block share
+     - 3% of 0.7 V on each rail
+     - VDD 1.96% (13.7 mV), VSS 2.08% (14.6 mV)
+   * - worst setup slack, ``func`` (ps)
      - 0 or more
-     - to be measured
-   * - hold slack at SS and FF (ps)
+     - SS +6.5, TT +172.6, FF +250.5
+   * - worst hold slack, ``func`` (ps)
      - 0 or more
-     - to be measured
+     - SS +18.1, TT +13.4, FF +4.8
+   * - worst setup slack, ``shift`` (ps)
+     - 0 or more
+     - SS +552.4, TT +648.2, FF +702.8
+   * - worst hold slack, ``shift`` (ps)
+     - 0 or more
+     - SS +18.1, TT +13.4, FF +4.8
    * - mean ``clk`` arrival at the port registers (ps)
      -
-     - to be measured
+     - SS 270.4, TT 203.8, FF 167.0
    * - mean ``reg_clk`` arrival at the port registers (ps)
      -
-     - to be measured
+     - SS 166.3, TT 123.1, FF 99.3
+   * - port register skew about the mean, ``clk`` (ps)
+     - 47.2
+     - 32.0 at SS
    * - SLVT share of instances
      - at most 25%
-     - to be measured
-   * - power in ``func``, workload activity (mW)
-     - 45 of macros (estimate, typical SRAM views)
-     - to be measured
-   * - static IR drop on each rail, block share
-     - at most 3% of the supply
-     - to be measured
+     - 6.3%
    * - tile time in the workload run (cycles)
-     - 544, at most 600
-     - to be measured
-   * - scan chain lengths
-     - 16 chains
-     - to be measured
+     - at most 600
+     - 543
+   * - scan chains
+     - 16
+     - 380 to 382 flip-flops on ``clk``, 397 on ``reg_clk``
+
+The port arcs of the Liberty views are given below as the worst of each group, in ps at the
+block's clock pin, with clock-to-output at a 10 fF load. They include the block's own clock tree,
+whose mean arrival at the port registers is given above, and come from the views of run closure's
+database read back in run views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - AXI input setup to ``clk``
+     - 200.2
+     - 126.1
+     - 89.6
+   * - AXI input hold to ``clk``
+     - 159.7
+     - 132.8
+     - 119.1
+   * - ``clk`` to AXI output, slowest and fastest
+     - 556.4, 380.5
+     - 401.6, 286.9
+     - 317.0, 230.5
+   * - ``clk`` to ``irq``
+     - 433.2
+     - 322.1
+     - 259.1
+   * - register port input setup to ``reg_clk``
+     - 499.3
+     - 329.4
+     - 234.3
+   * - register port input hold to ``reg_clk``
+     - 84.2
+     - 66.9
+     - 61.9
+   * - ``reg_clk`` to register port output, slowest and fastest
+     - 327.0, 270.3
+     - 234.6, 199.0
+     - 181.6, 157.7
+
+Timing models
+=============
+
+The Liberty views are written by OpenSTA from the routed block with its extracted parasitics, one
+corner to a session, from the ``func`` constraints without the input driving cell. Each was read
+back against the block's own timing at its corner (run views), and the difference between the model
+and the block stays within 8 ps once two limits of the model's form are taken out. Those limits make
+the model optimistic, and the SoC must cover them with margin of its own:
+
+- The setup and hold arcs of the inputs carry no on-chip variation derate, so they are up to
+  38 ps optimistic at SS, 27 ps at TT and 21 ps at FF (register port and AXI inputs).
+- Each output has one clock-to-output arc, the slowest, so a hold check at the receiver uses it in
+  place of the block's fastest path and is up to 39 ps optimistic at SS, 27 ps at TT and 20 ps at FF
+  (scan and AXI outputs).
+
+The SoC therefore times its paths to and from the block with 40 ps of extra uncertainty at SS,
+30 ps at TT and 25 ps at FF, for setup and hold alike. The arcs of ``rst_n`` and ``reg_rst_n`` have
+the synchronizers' clock arrival taken off, so a maximum delay that ignores clock latency, as the
+block's own constraints use, would read up to 257 ps of false slack at SS. The SoC times each reset
+pin against its clock instead, or takes that arrival off its bound.

@@ -455,12 +455,43 @@ run"). At 52% outside the keep-out the core is 224.10 x 112.05 um and the die 23
 (25,110 um2 and 27,084 um2). The flow derives the outline from each synthesis, and the floorplan
 check holds it to the 2:1 shape and the utilization.
 
+The signed-off database (run record "Closure") measures as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - synthesized instances
+     - 47,475
+     -
+   * - placed logic cells after the clock tree, hold repair and ECO
+     - 49,617
+     - 7,036
+   * - tap cells
+     - 3,072
+     - 90
+   * - macros
+     - 14
+     - 6,099
+   * - core outside the keep-out
+     -
+     - 24,641
+   * - utilization outside the keep-out, routed
+     - 53.7%
+     -
+
+Fill and decap cells cover the rest of the rows and are not counted. The floorplan check measured
+51.8% at the floorplan, before the clock tree and hold buffers were added.
+
 Outline
 -------
 
 The die is twice as wide as tall. The core is inset by 4.32 um on the east and west and by 2.16 um
-on the north and south, so the core is also exactly twice as wide as tall. For the estimate the die
-is 238.6 x 119.3 um.
+on the north and south, so the core is also exactly twice as wide as tall. The die is 232.74 x
+116.37 um and the core 224.10 x 112.05 um, with the core's lower left corner at (4.32, 2.16).
 
 The keep-out is 28 x 22 um at the die's north-east corner, for the SoC's process and thermal
 monitor. It carries a placement blockage and a routing blockage on M1 to M4, rails included. M5 to
@@ -559,10 +590,10 @@ The AXI ports use the full AXI4 signal set without user or region signals.
 
 All 434 pins stand on the north edge west of the keep-out, running west to east in the order AR,
 R, AW, W, B, in bit order within each bus, on M5 and M7. The read port takes 208 pins and the write
-port 226. The edge west of the keep-out is 238.6 - 28 = 210.6 um long for the estimate. The tech
-LEF gives a pitch of 48 nm on M5 and 64 nm on M7, so the edge offers 4,387 M5 tracks and 3,290 M7
-tracks. The pins use 6% of them and stand 0.49 um apart on average, so the edge holds them with
-room, and the limit is the routing that fans them into the fetcher and merger below.
+port 226. The edge west of the keep-out is 232.74 - 28 = 204.74 um long. The tech LEF gives a pitch
+of 48 nm on M5 and 64 nm on M7, so the edge offers 4,265 M5 tracks and 3,199 M7 tracks. The pins
+use 6% of them and stand 0.47 um apart on average, so the edge holds them with room, and the limit
+is the routing that fans them into the fetcher and merger below.
 
 The register port, ``irq``, ``reg_clk`` and ``reg_rst_n`` stand on the west edge on M4 and M6.
 ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` stand on the south edge on M5 and
@@ -612,15 +643,21 @@ The pitch is that of one rail, and the VDD and VSS straps of a layer alternate. 
 straps are as wide as the deck allows (2 um) less a margin, at the 1 um spacing that wide metal
 needs, so that each rail covers about a third of both layers.
 
-The static IR-drop analysis uses the workload's activity and assumes 3 mW for each 128 x 64 macro
-and 6 mW for the 256 x 128 macro, 45 mW in all. These macro powers are estimates. Each rail is fed
+The static IR-drop analysis uses the workload's activity. The SRAM Liberty views give each macro
+its own power at that activity, 2.99 to 3.12 mW each and 42.0 mW for the 14, almost the same
+whatever a macro's access rate. The sign-off limits add an assumed 3 mW for each 128 x 64 macro and 6 mW for the
+256 x 128 macro, 45 mW in all, on top of that. The analysis therefore draws 87.0 mW in the macros
+(run record "Closure"), which counts the macro power about twice, because the assumed figures were
+meant as each macro's whole power. Both parts rest on the typical-only SRAM views and are
+estimates. The double count errs high, so the IR drop and power figures are pessimistic, unless the
+real macros draw more than twice what their Liberty views state. Each rail is fed
 at points on its M9 straps 50 um apart, as the SoC's bump array would feed it, and not at every
 strap. The analysis places the bump array symmetrically on the die: two rows at the centre line
 plus and minus 25 um, and columns every 25 um from the centre, VDD and VSS in turn, with VDD on
 the centre column. Each bump is taken as a 16 um pad that lands on every strap of its rail under
-it, which gives 10 VDD and 8 VSS bumps. The limit is a drop of 3% of the supply on each rail. The macros alone come to about
-1.7 W/mm2 over the core, before the logic's own power, so the mesh is carried up to M9 to keep the
-drop between feed points within the limit.
+it, which gives 10 VDD and 8 VSS bumps. The limit is a drop of 3% of the supply on each rail. The 87.0 mW of the
+macros alone come to about 3.5 W/mm2 over the core, before the logic's own power, so the mesh is
+carried up to M9 to keep the drop between feed points within the limit.
 
 Clock tree
 ----------

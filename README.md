@@ -21,17 +21,10 @@ section RTL freeze) through synthesis, floorplan, placement, clock tree, routing
 and GDS, built the views, and ran the whole `signoff` run in both modes at both corners and the own
 checks in one piece (run `closure`, `runs/closure.rst`). It ended **SIGNOFF PASS** with 29 checks
 passed and frozen, antenna, rebuilt, levels and faults not applicable, every own check passed, and
-`signoff/pending` is empty. The figures below come from that run and commit. Timing and power
-figures rest on the SRAMs' typical-only views and are estimates.
-
-Closed in this round: the routing marker at the halo cache, by a gap between macros derived from
-the M4 spacing (*Lamu-ISP Specification*, section Floorplan, `runs/floorplan_gap.rst`); half of the
-hold buffers, by regrouping the scan chains by clock leaf after the tree (`runs/hold_buffers.rst`);
-an ECO stage that routes only the changed nets and keeps every other wire, with a fallback to
-routing every net (`runs/eco_incremental.rst`); and a `make signoff` that fails unless `signoff` ends
-SIGNOFF PASS and every own check passes. Open: the ECO stage's routing of the changed nets alone
-stopped on DRT-1231 on the closure database, so that database was routed in full; the AXI inputs
-keep about 500 hold buffers.
+`signoff/pending` is empty. The views of that database were read back in run `views`. Later
+commits changed the testbench, the view scripts and the documents, and no input of the flow. The
+figures below come from those runs. Timing, power and IR figures rest on the SRAMs' typical-only
+views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,53 +36,65 @@ keep about 500 hold buffers.
 | latency, tile-buffer read to write-back write | 10 cycles | 10 cycles, asserted on every word | every bench run |
 | SLVT share | 25% of instances | 6.3% routed | `closure`, `check_slvt.tcl` |
 | cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `closure`, `check_cells.tcl` |
-| size | about 50,000 instances | 47,475 synthesized, 49,617 placed cells when routed | `closure`, whole `signoff` |
-| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 51.8% at the floorplan | `closure`, whole `signoff` and `check_floorplan.tcl` |
-| keep-out | 28 x 22 um, no cells, no M1-M4 | met | `closure`, `check_floorplan.tcl` on the routed database |
-| pin edges | AXI north, register port west | met | `closure`, `check_floorplan.tcl` |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 logic cells routed | `closure`, whole `signoff` |
+| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 53.7% used outside the keep-out when routed | `closure`, whole `signoff` |
+| keep-out | 28 x 22 um, no cells, no M1-M4 | met, and open on M1-M4 in the LEF | `closure`, `check_floorplan.tcl` and `views-check` |
+| pin edges | AXI north, register port west | met, and in order in the LEF | `closure`, `check_floorplan.tcl` and `views-check` |
 | macro spacing | 0.072 um from every signal pin to another macro | closest pin 2.208 um away | `closure`, `check_floorplan.tcl` |
 | routing | M2-M7 for signals, no marker | no marker from the router or from `signoff` | `closure`, whole `signoff` |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate | `closure`, whole `signoff` |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate that counts the macro power about twice | `closure`, whole `signoff` |
 | power on the workload | | 109.6 mW, 87.0 mW of it in the SRAMs, an estimate | `closure`, whole `signoff` |
 | DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `closure`, whole `signoff` |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `closure`, whole `signoff` |
-| coverage | 90% of lines and branches | 100% and 99.7% | `closure`, whole `signoff` |
+| coverage | 90% of lines and branches | 100% and 99.7% (100% and 100% on the later testbench, with one line excluded and its reason given) | `closure`, whole `signoff` |
 | scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `closure`, `scan_shift.sh` |
-| hold buffers | | 1,139 after the tree, 124 at global route, 4 in the ECO stage (2,494 in run `release`) | `closure`, `hold_buffers.tcl` |
+| hand-off views | read back as the SoC reads them | LEF, GDS, cell list, the six SDC files and the three Liberty models pass; models within 8 ps of the block after their known limits | `views`, `views-check` |
 
-`runs/signoff.csv` comes from a second whole run with `--record` on the same build, and
-`runs/closure.rst` gives the flow's own figures stage by stage and the worst paths.
+`runs/signoff.csv` comes from a whole run with `--record` on the closure build. The integration
+figures, the port arcs and the orientation rules are in *Lamu-ISP Integration Notes*, and
+`runs/views.rst` gives the read-back of the views.
 
 ### Known weaknesses
 
+- The Liberty models are optimistic: their input setup and hold arcs carry no on-chip variation
+  derate, and each output's single clock-to-output arc is the slowest, so output hold at the
+  receiver is optimistic. The read-back measures up to 39 ps at SS, and the integration notes ask
+  the SoC for 40 ps of margin at SS (`runs/views.rst`). The reset pins' arcs suit only a bound that
+  counts clock latency.
+- The IR-drop and power figures count the SRAM power about twice: the sign-off limits' assumed 3
+  and 6 mW per macro are added to the 3.0 mW that each macro's Liberty view gives (*Lamu-ISP
+  Specification*, section Power grid and IR drop). The drop therefore errs high.
+- The IR-drop analysis places the bump array symmetrically on the die and takes each bump as a
+  16 um pad. Another phase of the SoC's array moves the worst point.
+- Mirrored instances are not supported, because a mirrored pin would fall off the M5 and M7 tracks.
 - Two mutants survive. Removing the DONE sender's wait for a pending write error cannot be seen,
   because the earlier error of such a pair has already set WRITE_ERROR. Inverting one bit of the
   read-error spacing counter changes the spacing but still keeps each toggle level for more than a
-  `reg_clk` period. A START accepted while the core is seen in reset was also found to give the
-  same port behaviour, apart from STARTs being taken about six cycles sooner after the reset.
-- One branch of 328 is not covered: in the latency check of `rtl/lamu_isp.v`, a push and a pop of
-  its bound queue in one cycle while it holds two entries.
-- The bench's bounds of 8 and 14 `reg_clk` cycles for the end of a released capture wait and for a
-  retried START after a reset are its own, not the specification's. The case of a reset pin that
-  changes close to a clock edge, and a one-cycle `reg_rst_n` pulse, are not exercised.
-- The IR-drop analysis places the bump array symmetrically on the die and takes each bump as a
-  16 um pad; another phase of the SoC's array moves the worst point (*Lamu-ISP Integration Notes*,
-  section IR-drop share).
-- The ECO stage routes only the changed nets first, and on the closure database that stopped
-  on a pin without an access point (DRT-1231) on a register that the round had not touched. The
-  flow then ran the stage again with every net routed, so the released wires are not those of the
-  routing stage, and the cause was not found (`runs/eco_incremental.rst`).
-- The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the
-  tree than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
-- The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each
-  wire across it. A later metal-only change must do the same (`runs/eco_incremental.rst`).
+  `reg_clk` period.
+- The coverage exclusion of the write-back latency check's two-entry pop takes its whole line, so
+  the arm that the bench reaches is no longer counted either.
+- After a `clk` reset the bench sends its first START at the restart limit of *Lamu-ISP
+  Interface*, section Reset timing, so a design that accepted a START earlier than the interface
+  allows would not be caught. The short `reg_rst_n` pulse is not exercised between a START and its
+  capture.
+- The ECO stage routes only the changed nets first, and on the closure database that stopped on a
+  pin without an access point (DRT-1231) on a register that the round had not touched. The flow
+  then runs the stage again with every net routed, and the cause was not found
+  (`runs/eco_incremental.rst`).
+- The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the tree
+  than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
+- The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each wire
+  across it. A later metal-only change must do the same (`runs/eco_incremental.rst`).
+- The three SPEF files are one extraction written three times, because the kit has one set of
+  extraction rules, and the SRAM cells are empty in the GDS because the kit installs no layout for
+  them.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs
 the design off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator,
-Icarus Verilog, Python 3, tclsh and KLayout's Python module (`$PYTHON_EXE`). The `.ci/run` script
-checks for each of them.
+Icarus Verilog, Python 3, tclsh and KLayout's Python module (`$PYTHON_EXE`, for the layout
+read-back). The `.ci/run` script checks for each tool that `make ci` calls.
 
 ## Running
 
@@ -109,8 +114,10 @@ the placed database.
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final` | clock tree, routing, the ECO round, fill and GDS |
 | `make eco` | the ECO round on the routed database: repair on extracted parasitics, then routing of the changed nets, or of every net if that stops |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order and cell list into `build/views` |
-| `make signoff` | everything from a clean checkout to GDS, the views, the whole `signoff` run and the own checks, failing unless `signoff` ends SIGNOFF PASS and every own check passes |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order, the cell-list script and its lists, into `build/views` |
+| `make views-check` | each view read back in a fresh session with the installed kit alone, against the routed database and the block's own timing |
+| `make views-check-cases` | the read-backs again on faulty copies of the views, each of which must fail |
+| `make signoff` | everything from a clean checkout to GDS, the views and their read-back, the whole `signoff` run and the own checks, failing unless `signoff` ends SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make record` | a whole `signoff` run on the built design that renews `runs/signoff.csv` |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
