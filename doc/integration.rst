@@ -49,9 +49,9 @@ each is then released on its own. ``rst_n`` must stay low for at least one ``clk
 ``reg_rst_n`` for at least one ``reg_clk`` period. The register side leaves reset at the third
 ``reg_clk`` edge after ``reg_rst_n`` rises and the core at the 35th ``clk`` edge after ``rst_n``
 rises, because the core reset is stretched to at least 32 cycles. A START written before the register
-side has seen the core leave reset is refused and sets START_IGNORED, so software either waits for
-BUSY and START_IGNORED to read 0 after its own reset sequence or repeats the START until it is
-taken. Each reset pin is timed only by a bound of one ``clk`` period on its wire to the first
+side has seen the core leave reset is refused and sets START_IGNORED. Software therefore writes its
+first START no sooner than 12 ``reg_clk`` cycles after ``rst_n`` rises (*Lamu-ISP Interface*,
+section Reset timing), or repeats a START that set START_IGNORED. Each reset pin is timed only by a bound of one ``clk`` period on its wire to the first
 synchronizer stage, with no hold check, because the pin has no phase relation to either clock.
 
 NoC bridge
@@ -100,19 +100,19 @@ chain crosses a clock domain, and no chain ends on the first stage of a synchron
      - 397
 
 ``scan_in[n]`` enters chain n and ``scan_out[n]`` leaves it, on the south edge. The lengths come
-from run closure, and the shift simulation of the routed netlist passed every chain. The tester
+from run release_1.0, and the shift simulation of the routed netlist passed every chain. The tester
 shifts at 100 MHz with ``scan_en`` high. The ``shift`` constraints time every scan port with 4.0 ns
 of external delay at a 10 ns period against the mean arrival of the chain's clock, and the shift
-setup slack is +552 ps at SS (run closure).
+setup slack is +552 ps at SS (run release_1.0).
 
 ``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree. It is held constant
 through each mode, high in ``shift`` and low in ``func``, so sign-off treats it as a case value and
 times no path from it. It must be switched with both clocks stopped, or at least 1.60 ns before the
 next rising edge of ``clk`` (1.37 ns for ``reg_clk``) and held 0.21 ns after it, which are the
-setup and hold of ``scan_en`` at SS in the Liberty view. These two arcs were not compared with the
-block's own timing. A capture cycle at the functional period after a shift therefore needs a longer first
-cycle, or the clocks stopped while ``scan_en`` falls. ``rst_n`` and ``reg_rst_n`` are held high
-through shift and capture.
+setup and hold of ``scan_en`` at SS in the Liberty view. A capture cycle at the functional period
+after a shift therefore needs a longer first cycle, or the clocks stopped while ``scan_en`` falls.
+These two arcs were not compared with the block's own timing. ``rst_n`` and ``reg_rst_n`` are held
+high through shift and capture.
 
 Keep-out
 ========
@@ -205,7 +205,7 @@ carry the setup and hold of ``scan_en`` and of the scan ports. They are written 
 constraints without the input driving cell, so each arc's delay starts at the port, and the SoC
 times its own driver up to the pin.
 
-The SoC's own logic around the block, the NoC bridge and the monitor's wiring included, must use
+The SoC's own logic around the block, the NoC bridge included, must use
 the same approved cell list. ``flow/cell_list.tcl`` builds it from the installed ASAP7 Liberty
 files into ``approved_cells.txt``, ``dont_use_cells.txt``, ``removed_cells.txt`` and
 ``physical_cells.txt``. Those built for the block are handed over beside the script, and the SoC's
@@ -232,8 +232,9 @@ Specification*, section Power grid and IR drop), so the block's share errs high.
 Figures
 =======
 
-The figures below come from run closure on commit ``2540878`` (the whole ``signoff`` run and the
-own checks of ``make signoff``) unless another run is named. Timing, power and IR figures rest on
+The figures below come from run release_1.0 on commit ``a937171``, release 1.0 (the whole
+``signoff`` run, the view read-back and the own checks of ``make signoff``). Run closure on commit
+``2540878`` gave the same layout and figures. Timing, power and IR figures rest on
 the SRAMs' typical-only views and are estimates.
 
 .. list-table::
@@ -297,8 +298,8 @@ the SRAMs' typical-only views and are estimates.
 
 The port arcs of the Liberty views are given below as the worst of each group, in ps at the
 block's clock pin, with clock-to-output at a 10 fF load. They include the block's own clock tree,
-whose mean arrival at the port registers is given above, and come from the views of run closure's
-database read back in run views.
+whose mean arrival at the port registers is given above, and come from the views of run
+release_1.0, which are those of run views.
 
 .. list-table::
    :header-rows: 1

@@ -455,7 +455,8 @@ run"). At 52% outside the keep-out the core is 224.10 x 112.05 um and the die 23
 (25,110 um2 and 27,084 um2). The flow derives the outline from each synthesis, and the floorplan
 check holds it to the 2:1 shape and the utilization.
 
-The signed-off database (run record "Closure") measures as follows.
+The signed-off database (run records "Closure" and "Release 1.0 run", which gave the same layout)
+measures as follows.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +484,10 @@ The signed-off database (run record "Closure") measures as follows.
      - 53.7%
      -
 
-Fill and decap cells cover the rest of the rows and are not counted. The floorplan check measured
-51.8% at the floorplan, before the clock tree and hold buffers were added.
+Fill and decap cells cover the rest of the rows and are not counted. Sign-off measures the routed
+cells, taps and macros on 52.7% of the whole core, which is 53.7% of the core outside the keep-out.
+The floorplan check measured 51.8% at the floorplan, before the clock tree and hold buffers were
+added.
 
 Outline
 -------

@@ -121,3 +121,11 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - LEF, GDS, cell list, SDC and Liberty read back, models within 8 ps after their limits
+   * - ``release_1.0``
+     - GDS, views read back, whole sign-off with the release bars, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - release 1.0, the layout of ``closure``

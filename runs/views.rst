@@ -256,6 +256,13 @@ names the fault.
      - ``func SS m_axi_arready/max is 26.347368 ps with the handed-over file and 46.347370 ps with
        the mode's own file``
 
+Release run
+-----------
+
+Run ``release_1.0`` rebuilt the views from its own routed database, the layout of run ``closure``,
+and ``make signoff`` read them back before ``signoff`` ran. The Liberty models, the abstract and the
+constraint files were byte for byte those above, and every read-back passed with the same figures.
+
 Not checked
 -----------
 

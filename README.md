@@ -9,49 +9,51 @@ yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design of run `closure`, flip-flops coloured by unit: tile-buffer banks in two rows of three pairs with their
+The picture shows the routed design of release 1.0 (run `release_1.0`), flip-flops coloured by unit: tile-buffer banks in two rows of three pairs with their
 channels, the halo cache under the read-port pins, the write-back buffer on the east side and the
 keep-out (red) at the north-east corner.
 
 ## Status
 
-The design is **signed off**. `make signoff` on a clean clone of commit `2540878`, with `build/`
-empty and eleven threads, took the frozen RTL (commit `1b741b3`, see *Lamu-ISP Specification*,
-section RTL freeze) through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill
-and GDS, built the views, and ran the whole `signoff` run in both modes at both corners and the own
-checks in one piece (run `closure`, `runs/closure.rst`). It ended **SIGNOFF PASS** with 29 checks
-passed and frozen, antenna, rebuilt, levels and faults not applicable, every own check passed, and
-`signoff/pending` is empty. The views of that database were read back in run `views`. Later
-commits changed the testbench, the view scripts and the documents, and no input of the flow. The
-figures below come from those runs. Timing, power and IR figures rest on the SRAMs' typical-only
-views and are estimates.
+Release 1.0 is commit `a937171`, and the design is **signed off**. `make signoff
+SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
+`build/` empty, took the frozen RTL (commit `1b741b3`, see *Lamu-ISP Specification*, section RTL
+freeze) through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill and GDS,
+built the hand-off views and read each back, and ran the whole `signoff` run with the release bars
+in both modes at both corners and the own checks, in one piece in 141 minutes (run `release_1.0`,
+`runs/release_1_0.rst`). It ended **SIGNOFF PASS** with 29 checks passed and frozen, antenna,
+rebuilt, levels and faults not applicable, every own check passed, and `signoff/pending` is empty.
+The release commit changed no input of the flow after run `closure` (commit `2540878`), and both
+runs gave the same layout and figures. The figures below come from run `release_1.0`. Timing, power
+and IR figures rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps, routed and extracted (shift mode +552 ps) | `closure`, whole `signoff` |
-| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | `closure`, whole `signoff` |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | `closure`, whole `signoff` |
-| slew, capacitance and fanout | Liberty's | met in both modes | `closure`, whole `signoff` |
-| tile time | 600 cycles | 543 cycles | `closure`, whole `signoff` (bench `workload`) |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps, routed and extracted (shift mode +552 ps) | `release_1.0`, whole `signoff` |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | `release_1.0`, whole `signoff` |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | `release_1.0`, whole `signoff` |
+| slew, capacitance and fanout | Liberty's | met in both modes | `release_1.0`, whole `signoff` |
+| tile time | 600 cycles | 543 cycles | `release_1.0`, whole `signoff` (bench `workload`) |
 | latency, tile-buffer read to write-back write | 10 cycles | 10 cycles, asserted on every word | every bench run |
-| SLVT share | 25% of instances | 6.3% routed | `closure`, `check_slvt.tcl` |
-| cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `closure`, `check_cells.tcl` |
-| size | about 50,000 instances | 47,475 synthesized, 49,617 logic cells routed | `closure`, whole `signoff` |
-| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, 53.7% used outside the keep-out when routed | `closure`, whole `signoff` |
-| keep-out | 28 x 22 um, no cells, no M1-M4 | met, and open on M1-M4 in the LEF | `closure`, `check_floorplan.tcl` and `views-check` |
-| pin edges | AXI north, register port west | met, and in order in the LEF | `closure`, `check_floorplan.tcl` and `views-check` |
-| macro spacing | 0.072 um from every signal pin to another macro | closest pin 2.208 um away | `closure`, `check_floorplan.tcl` |
-| routing | M2-M7 for signals, no marker | no marker from the router or from `signoff` | `closure`, whole `signoff` |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate that counts the macro power about twice | `closure`, whole `signoff` |
-| power on the workload | | 109.6 mW, 87.0 mW of it in the SRAMs, an estimate | `closure`, whole `signoff` |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `closure`, whole `signoff` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `closure`, whole `signoff` |
-| coverage | 90% of lines and branches | 100% and 99.7% (100% and 100% on the later testbench, with one line excluded and its reason given) | `closure`, whole `signoff` |
-| scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `closure`, `scan_shift.sh` |
-| hand-off views | read back as the SoC reads them | LEF, GDS, cell list, the six SDC files and the three Liberty models pass; models within 8 ps of the block after their known limits | `views`, `views-check` |
+| SLVT share | 25% of instances | 6.3% routed | `release_1.0`, `check_slvt.tcl` |
+| cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `release_1.0`, `check_cells.tcl` |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 logic cells routed | `release_1.0`, whole `signoff` |
+| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, routed cells and macros on 52.7% of the core, which is 53.7% of the core outside the keep-out | `release_1.0`, whole `signoff` |
+| keep-out | 28 x 22 um, no cells, no M1-M4 | met, and open on M1-M4 in the LEF | `release_1.0`, `check_floorplan.tcl` and `views-check` |
+| pin edges | AXI north, register port west | met, and in order in the LEF | `release_1.0`, `check_floorplan.tcl` and `views-check` |
+| macro spacing | 0.072 um from every signal pin to another macro | closest pin 2.208 um away | `release_1.0`, `check_floorplan.tcl` |
+| routing | M2-M7 for signals, no marker | no marker from the router or from `signoff` | `release_1.0`, whole `signoff` |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate that counts the macro power about twice | `release_1.0`, whole `signoff` |
+| power on the workload | | 109.6 mW, 87.0 mW of it in the SRAMs, an estimate | `release_1.0`, whole `signoff` |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `release_1.0`, whole `signoff` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `release_1.0`, whole `signoff` |
+| coverage | 90% of lines and branches | 100% and 100%, with one line excluded and its reason given | `release_1.0`, whole `signoff` |
+| scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `release_1.0`, `scan_shift.sh` |
+| hand-off views | read back as the SoC reads them | LEF, GDS, cell list, the six SDC files and the three Liberty models pass; models within 8 ps of the block after their known limits | `release_1.0`, `views-check` |
 
-`runs/signoff.csv` comes from a whole run with `--record` on the closure build. The integration
-figures, the port arcs and the orientation rules are in *Lamu-ISP Integration Notes*, and
+`runs/signoff.csv` comes from a whole run with `--record` on the closure build, and every figure of
+run `release_1.0` equals it. The integration figures, the port arcs and the orientation rules are in
+*Lamu-ISP Integration Notes*, and
 `runs/views.rst` gives the read-back of the views.
 
 ### Known weaknesses
@@ -85,6 +87,9 @@ figures, the port arcs and the orientation rules are in *Lamu-ISP Integration No
   than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
 - The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each wire
   across it. A later metal-only change must do the same (`runs/eco_incremental.rst`).
+- About 1,550 net names in the filter lanes carry the checkout's path, because Yosys names the
+  result of a function call after its source line, so the netlist and SPEF of two checkouts differ in
+  those names alone.
 - The three SPEF files are one extraction written three times, because the kit has one set of
   extraction rules, and the SRAM cells are empty in the GDS because the kit installs no layout for
   them.
@@ -121,6 +126,25 @@ the placed database.
 | `make record` | a whole `signoff` run on the built design that renews `runs/signoff.csv` |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
+
+## Hand-off views
+
+`make views` builds every view from the routed database into `build/views`, after the flow if
+needed, and `make views-check` reads each back as the SoC reads it. Nothing built is committed.
+
+| File | View |
+|---|---|
+| `lamu_isp.gds` | routed layout (the SRAM cells are empty, as the kit installs no layout for them) |
+| `lamu_isp.lef` | abstract: outline, pins, obstructions, keep-out open on M1-M4 |
+| `lamu_isp_SS.lib`, `_TT.lib`, `_FF.lib` | timing models at 0.63 V 100 C, 0.7 V 25 C and 0.77 V 0 C |
+| `lamu_isp.v` | routed netlist with scan, without tap, fill and decap cells |
+| `lamu_isp_SS.spef`, `_TT.spef`, `_FF.spef` | extracted parasitics |
+| `lamu_isp_func_<corner>.sdc`, `lamu_isp_shift_<corner>.sdc` | constraints of each mode, resolved at each corner |
+| `pin_order.cfg` | pin order of each edge |
+| `cell_list.tcl`, `cells/` | the cell-list script and the approved, do-not-use, removed and physical lists it built |
+
+*Lamu-ISP Integration Notes* give the rules for placing the two instances and the margins that the
+timing models need.
 
 ## Contents
 
