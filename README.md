@@ -15,7 +15,7 @@ keep-out (red) at the north-east corner.
 
 ## Status
 
-Release 1.0 is commit `a937171`, and the design is **signed off**. `make signoff
+Release 1.0 is commit `a937171` (tag `v1.0`), and the design is **signed off**. `make signoff
 SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
 `build/` empty, took the frozen RTL (commit `1b741b3`, see *Lamu-ISP Specification*, section RTL
 freeze) through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill and GDS,
