@@ -62,7 +62,8 @@ run `release_1.0` equals it. The integration figures, the port arcs and the orie
   derate, and each output's single clock-to-output arc is the slowest, so output hold at the
   receiver is optimistic. The read-back measures up to 39 ps at SS, and the integration notes ask
   the SoC for 40 ps of margin at SS (`runs/views.rst`). The reset pins' arcs suit only a bound that
-  counts clock latency.
+  counts clock latency. The models' `scan_en` arcs and their power were not compared with the
+  block.
 - The IR-drop and power figures count the SRAM power about twice: the sign-off limits' assumed 3
   and 6 mW per macro are added to the 3.0 mW that each macro's Liberty view gives (*Lamu-ISP
   Specification*, section Power grid and IR drop). The drop therefore errs high.
@@ -79,8 +80,8 @@ run `release_1.0` equals it. The integration figures, the port arcs and the orie
   Interface*, section Reset timing, so a design that accepted a START earlier than the interface
   allows would not be caught. The short `reg_rst_n` pulse is not exercised between a START and its
   capture.
-- The ECO stage routes only the changed nets first, and on the closure database that stopped on a
-  pin without an access point (DRT-1231) on a register that the round had not touched. The flow
+- The ECO stage routes only the changed nets first, and in runs `closure` and `release_1.0` that
+  stopped on a pin without an access point (DRT-1231) on a register that the round had not touched. The flow
   then runs the stage again with every net routed, and the cause was not found
   (`runs/eco_incremental.rst`).
 - The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the tree
