@@ -252,7 +252,7 @@ the SRAMs' typical-only views and are estimates.
      - 224.10 x 112.05, inset 4.32 east and west, 2.16 north and south
    * - instances
      - about 50,000
-     - 47,475 synthesized, 49,617 logic cells routed, 3,072 taps
+     - 47,475 synthesized, 49,617 logic cells routed
    * - macros
      - 14
      - 13 ``fakeram7_128x64``, 1 ``fakeram_256x128``

@@ -472,7 +472,7 @@ measures as follows.
      - 49,617
      - 7,036
    * - tap cells
-     - 3,072
+     -
      - 90
    * - macros
      - 14
