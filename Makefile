@@ -151,3 +151,5 @@ signoff: views views-check
 # renews runs/signoff.csv from a whole run on the built design
 record: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/record
+
+include eco/eco.mk
