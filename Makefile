@@ -56,7 +56,7 @@ early: place
 ci: model cases
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: function fourstate
+ci-function: function fourstate eco1-bench eco1-fourstate
 
 ci-flow: checks early scan-shift power-sources
 

@@ -183,3 +183,59 @@ two were already handled, and two were settled in *Lamu-ISP Interface*.
      - An access ends at the edge at which ``reg_req`` and ``reg_ack`` are both high, and a request
        still high after it is a new access.
      - registers (``reg_req`` held over 18 accesses, a W1C repeated by a late request, a four-phase host)
+
+Review of ECO 1
+---------------
+
+The replacement bypass of revision 0x0101 is made as an ECO on the routed database of release
+1.0. Before the ECO script was written, the change and the way it is made were reviewed in the same
+way as the architecture, and four cases were found. The run record "ECO 1" gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying the changed registers' fan-in cones from a new synthesis brings gates with other
+       names: four more 25-bit margin comparators and two read-mux bits, and the 1.0 ones are left
+       dead. Sweeping them removes 1.0 cells, and the copied comparators arrive unrepaired on a
+       stage-5 path.
+     - serious
+     - The edit is made at the changed registers' pins and removes no 1.0 gate: one AND gate per
+       lane at ``replace_centre``'s D pin, an AO21 into read bit 8 for a THRESHOLD read with
+       BYPASS set, an OR2 into read bit 0 for an ID read, and the address decode of those two
+       reads. The gate position was chosen from the 1.0 slack: +84 to +139 ps at
+       ``replace_centre``'s D pin and +233 ps or more on the centre select at SS.
+     - equivalence with the patched RTL's synthesis, ``[frozen]`` placement, the cells-added goal,
+       setup at SS
+   * - E2
+     - A chain that gains an odd number of flip-flops inverts, because a scan flip-flop has only
+       QN. Chain 15 already ends on an inverter, and one more flip-flop would make ``scan_out[15]``
+       the complement of what the scan shift simulation expects.
+     - serious
+     - Each new flip-flop joins its anchor's chain with one inversion on the new link. The
+       register-file and capture bits use the inverter that drives their configuration net, and
+       each lane bit has an inverter of its own.
+     - scan shift simulation through all 16 chains and the floorplan check on the ECO database
+   * - E3
+     - The release 1.0 ECO stage repairs with margins of 8 ps setup and 6 ps hold, above the
+       release's own slack (+6.5 ps, +4.8 ps), so it reworks 1.0 paths before any ECO cell exists.
+       Earlier rounds moved about 100 cells to legalize a few resized ones.
+     - moderate
+     - Repair is limited to the ECO's own endpoints and new chain links, at the limits' margins.
+       Every 1.0 cell is locked while the new cells are legalized.
+     - ``[frozen]`` placement, the cells-moved goal
+   * - E4
+     - Routing only the changed nets still moves untouched neighbours (3 in an earlier run), and it
+       stopped on DRT-1231 in the register file, where this change lands. The release 1.0 flow
+       then routes every net again.
+     - moderate
+     - The bound on re-routed nets is the changed nets plus a small allowance, and each moved net is
+       listed. On DRT-1231 the wires of the net at that pin are removed as well and the stage runs
+       again. The ECO never routes every net.
+     - the nets-rerouted goal and the run record "ECO 1"

@@ -2,9 +2,10 @@
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/fourstate
+build=${FOURSTATE_BUILD:-build/fourstate}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$build"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
 
 iverilog -g2012 -o "$build/fourstate.vvp" -s lamu_fourstate_tb \
   sim/fakeram7_128x64.v sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_L.v \

@@ -122,8 +122,11 @@ module lamu_fourstate_tb;
   // reset both domains unless told not to, then read ID
   integer waited = 0;
   reg [31:0] identifier = 32'hx;
+  reg [31:0] expected_identifier = 32'h4C4D0100;
 
   initial begin
+    if ($value$plusargs("identifier=%h", expected_identifier))
+      $display("expected ID %h", expected_identifier);
     if (!$test$plusargs("no_reset"))
       repeat (8) @(posedge reg_clk);
     rst_n = 1'b1;
@@ -142,7 +145,7 @@ module lamu_fourstate_tb;
     reg_req <= 1'b0;
     repeat (20) @(posedge reg_clk);
 
-    if (unknown_cycles == 0 && identifier === 32'h4C4D0100)
+    if (unknown_cycles == 0 && identifier === expected_identifier)
       $display("FOURSTATE PASS");
     else
       $display("FOURSTATE FAIL: %0d clk cycles with an unknown control output, ID read %h", unknown_cycles, identifier);

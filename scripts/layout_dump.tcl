@@ -30,6 +30,23 @@ foreach inst [$block getInsts] {
   unset unit
 }
 
+# cells to mark, one name a line in the first column
+if {[info exists ::env(LAYOUT_MARK)]} {
+  set marked [open $::env(LAYOUT_MARK)]
+  foreach line [split [read $marked] \n] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$inst eq "NULL"} {
+      puts stderr "no instance [lindex $line 0]"
+      exit 1
+    }
+    box_line $channel mark [$inst getBBox]
+  }
+  close $marked
+}
+
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue

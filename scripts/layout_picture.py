@@ -22,8 +22,9 @@ colours = {
     "cell lane": 0xbcbd22,
     "cell u_merger": 0xff7f0e,
     "cell other": 0xc7c7c7,
+    "mark": 0xe6002e,
 }
-outlined = {"die", "core", "blockage", "soft"}
+outlined = {"die", "core", "blockage", "soft", "mark"}
 
 layout = klayout.db.Layout()
 layout.dbu = 0.001
@@ -42,6 +43,8 @@ with open(dump_file) as dump:
         box = klayout.db.Box(x0, y0, x1, y1)
         if kind == "pin":
             box = box.enlarged(300, 300)
+        if kind == "mark":
+            box = box.enlarged(2500, 2500)
         top.shapes(layers[kind]).insert(box)
 
 view = klayout.lay.LayoutView()

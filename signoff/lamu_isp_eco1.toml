@@ -7,6 +7,29 @@ synth = "build/flow/results/asap7/lamu_isp/eco1/1_2_yosys.v"
 odb = "build/flow/results/asap7/lamu_isp/eco1/6_final.odb"
 gds = "build/flow/results/asap7/lamu_isp/eco1/6_final.gds"
 
+# the ECO starts from the release 1.0 routed database and keeps its cells, pins and clock tree
+[frozen]
+start = "build/flow/results/asap7/lamu_isp/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_register_file.bypass$_SDFF_PN0_", "u_config_sync.cfg_bypass$_DFF_P_",
+          "lane[0].u_lane.bypass$_DFF_P_", "lane[1].u_lane.bypass$_DFF_P_",
+          "lane[2].u_lane.bypass$_DFF_P_", "lane[3].u_lane.bypass$_DFF_P_"]
+reason = "the six BYPASS flip-flops are new clock-tree sinks, each on the leaf net of the registers beside it (THRESHOLD, cfg_threshold and each lane's stage-3 threshold)"
+
+# the ECO's own bounds: 6 flip-flops and 21 gates, no 1.0 cell moved, the changed nets and a few
+# neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lamu_isp_func.sdc"]
