@@ -9,6 +9,28 @@ flip-flop, the constant AXI fields may be tied off, and no combinational path ru
 port to an output port. The design behind these ports is
 described in *Lamu-ISP Specification*.
 
+Revisions
+=========
+
+The ID register gives the revision. Revision 0x0100 is release 1.0. Revision 0x0101 adds BYPASS,
+bit 8 of THRESHOLD, which turns the pixel replacement off for a frame (section Replacement bypass).
+Everything else seen at the ports is the same in both revisions, and the text below holds for both
+unless it names a revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Revision
+     - ID
+     - Change
+   * - 0x0100
+     - 0x4C4D0100
+     - release 1.0
+   * - 0x0101
+     - 0x4C4D0101
+     - THRESHOLD bit 8 (BYPASS) added
+
 Ports
 =====
 
@@ -397,8 +419,8 @@ act, reads 0).
      - 31:0
      - ID
      - RO
-     - 0x4C4D0100
-     - block identifier (0x4C4D) and revision (0x0100)
+     - per revision
+     - block identifier (0x4C4D) and revision (0x0100 or 0x0101)
    * - 0x004
      - CTRL
      - 0
@@ -511,6 +533,14 @@ act, reads 0).
      - RW
      - 0x20
      - replacement fraction in 1/256
+   * -
+     -
+     - 8
+     - BYPASS
+     - RW
+     - 0
+     - no pixel replaced in a frame started with it set (revision 0x0101, reads 0 and ignores
+       writes in 0x0100)
    * - 0x040 + 8p
      - COEF_LO[p]
      - 7:0
@@ -561,6 +591,23 @@ width in bytes. The source and destination frames must not overlap in memory. Th
 tile's halo rows after it may have written the tile above, so an overlapping destination would
 feed filtered pixels back into the filter, and the output is then undefined. Other values are not
 supported.
+
+Replacement bypass
+==================
+
+In revision 0x0101 a frame started with BYPASS set replaces no pixel. Every output pixel is then the
+kernel applied to the unchanged window, with the same rounding and clipping as in a frame that
+replaces, and T has no effect. A frame started with BYPASS clear gives the output of revision 0x0100
+for the same configuration. Revision 0x0100 ignores the bit and always replaces, so software reads
+ID before it relies on BYPASS.
+
+BYPASS is configuration, like the rest of THRESHOLD. The core captures it at START together with the
+other configuration registers and keeps it for the whole frame (section START and BUSY). A write to
+THRESHOLD during a frame changes the register at once, and the new BYPASS applies from the next
+START. A write during the capture wait is held like every configuration write: its ``reg_ack`` is
+delayed until the wait ends, and the write is then performed and applies to the next START. BYPASS
+is cleared by a reset of ``reg_clk`` and keeps its value through a reset of ``clk`` alone (section
+Resets).
 
 Frames in memory
 ================
@@ -659,7 +706,7 @@ A reset of ``clk`` alone:
 
 - abandons the running frame, and no DONE is reported for it,
 - holds ARVALID, AWVALID, WVALID, RREADY and BREADY low while the core is in reset,
-- keeps every register value, including DONE and the error bits,
+- keeps every register value, including DONE, the error bits and BYPASS,
 - makes BUSY read 0 once the register side sees the reset,
 - releases a pending capture wait and sets START_IGNORED, because the START was not carried out,
 - refuses every START from when the register side sees the reset until two ``reg_clk`` cycles after
@@ -672,12 +719,12 @@ response to a request issued before the reset arrives after it.
 
 A reset of ``reg_clk`` alone:
 
-- returns every register to its reset value, so DONE, the error bits and IRQ_ENABLE are cleared and
-  ``irq`` falls,
+- returns every register to its reset value, so DONE, the error bits, IRQ_ENABLE and BYPASS are
+  cleared and ``irq`` falls,
 - keeps ``reg_ack`` low, so an access in progress or held is not acknowledged, and a request still
   high after the reset is served as a new access,
-- lets a frame already started run to its end with the configuration captured at its start. Its
-  end sets DONE if the register side is out of reset by then,
+- lets a frame already started run to its end with the configuration captured at its start,
+  BYPASS included. Its end sets DONE if the register side is out of reset by then,
 - sends no start event to the core, however short the pulse, so no frame starts.
 
 In the first cycle after either reset ends, a request on the register port is accepted, and the AXI
@@ -741,6 +788,8 @@ Requests that meet
      - ``reg_ack`` delayed to the end of the wait, then written, applies to the next frame
    * - configuration write during a frame, after the capture
      - written at once, applies to the next START
+   * - BYPASS written during a frame or its capture wait
+     - the frame keeps the BYPASS captured at its START, and the new value applies to the next START
    * - read, or CTRL or STATUS access, during the capture wait
      - not held
    * - ``clk`` reset during the capture wait

@@ -18,6 +18,8 @@ l'amélioration d'images sur téléphone portable*, sections 4.3 (Tuile de calcu
 (Algorithmes).
 
 The ports, the register map and the behaviour seen at them are specified in *Lamu-ISP Interface*.
+This specification covers revision 0x0100, which is release 1.0, and revision 0x0101, which adds the
+replacement bypass (section Replacement bypass). A section that names no revision holds for both.
 
 Function
 ========
@@ -132,7 +134,8 @@ p = w(0, 0).
 
 1. S is the sum of the eight same-colour neighbours, at (±2, 0), (0, ±2) and (±2, ±2).
 2. The centre is replaced by (S + 4) >> 3 when 256 × abs(8p - S) > T × S, where T is the 8-bit
-   THRESHOLD register. The reset value T = 32 is the fraction 1/8.
+   field of the THRESHOLD register. The reset value T = 32 is the fraction 1/8. In revision 0x0101
+   no centre is replaced in a frame started with BYPASS set.
 3. The window, with the centre replaced where step 2 applies, is summed in six groups of equal
    coefficient:
 
@@ -170,7 +173,25 @@ p = w(0, 0).
 The replacement changes only G0, because the eight neighbours of step 1 are exactly the positions of
 G3 and G5. The widest values are S (15 bits), T × S and 256 × abs(8p - S) (23 bits), and the
 signed sum of products (25 bits). With the reset coefficients (c0 = 64, the others 0) and a large T, a lane
-passes its centre pixel through unchanged.
+passes its centre pixel through unchanged. With the reset coefficients and BYPASS set, every pixel
+passes through unchanged.
+
+Replacement bypass
+------------------
+
+With T at most 255, a pixel brighter than about twice the mean of its neighbours is always replaced,
+so revision 0x0100 cannot turn the replacement off. A sensor that corrects its own defects, and a
+calibration capture, need the replacement off while the kernel stays. Revision 0x0101 therefore adds
+BYPASS, bit 8 of THRESHOLD. A frame started with BYPASS set replaces no pixel, and steps 1, 3 and 4
+above are unchanged, so the kernel, rounding and clipping are the same as in a frame that replaces.
+
+BYPASS is one flip-flop beside THRESHOLD in the register file, behind THRESHOLD's clock gate, with a
+reset value of 0. It is configuration, so the core captures it at START into ``cfg_bypass`` beside
+``cfg_threshold``, and the configuration crossing covers it like the other registers. Each lane
+loads it into its edge-3 register beside the threshold. Frames never share the pipeline, so the bit
+needs no alignment with the pixel stages. The lane clears the result of the replacement test with
+it where ``replace_centre`` is loaded at edge 5. No stage is added, and the latency stays at 10
+cycles. The ID register reads 0x4C4D0101.
 
 Write-back
 ----------
@@ -220,11 +241,13 @@ The edges are counted from the edge at which a bank captures a read address.
      - column replication, lane windows
    * - 3
      - neighbour sum S, group sums, rounded mean (S + 4) >> 3, phase coefficients and threshold
+       (with BYPASS in revision 0x0101)
    * - 4
      - products c1 G1 to c5 G5, c0 p and c0 (S + 4) >> 3, T S, each as a carry-save tree with a
        segmented final add
    * - 5
-     - replacement test, products compressed to a carry-save pair
+     - replacement test (cleared by BYPASS in revision 0x0101), products compressed to a carry-save
+       pair
    * - 6
      - centre select, offset and rounding constant, last compression
    * - 7

@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=edges", "+test=arithmetic", "+test=backpressure +seed=7", "+test=registers", "+test=resets", "+test=interrupt", "+test=stalls"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=arithmetic", "+test=backpressure +seed=7", "+test=registers", "+test=resets", "+test=interrupt", "+test=stalls", "+test=bypass", "+test=bypass_resets"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lamu_model.py",

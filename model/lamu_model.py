@@ -11,7 +11,9 @@ PIXEL_MASK = 0xFFF
 PIXEL_MAX = 4095
 DEFAULT_THRESHOLD = 32
 IDENTITY_COEFFICIENTS = (64, 0, 0, 0, 0, 0)
-IDENTIFIER = 0x4C4D0100
+IDENTIFIERS = {0x0100: 0x4C4D0100, 0x0101: 0x4C4D0101}
+IDENTIFIER = IDENTIFIERS[0x0100]
+BYPASS = 0x100
 
 # coefficient groups
 GROUP_OFFSETS = (
@@ -43,10 +45,11 @@ def signed_byte(value):
     return value - 256 if value & 0x80 else value
 
 
-def filter_pixel(frame, width, height, x, y, threshold, coefficients):
+def filter_pixel(frame, width, height, x, y, threshold, coefficients, bypass=False):
     """Return (output, replaced, margin, unclipped) for pixel (x, y).
 
-    margin is 256 |8p - S| - T S, so the centre is replaced when margin > 0.
+    margin is 256 |8p - S| - T S, so the centre is replaced when margin > 0,
+    unless bypass (revision 0x0101 only) is set.
     """
     def sample(dx, dy):
         column = replicate(x + dx, width)
@@ -56,7 +59,7 @@ def filter_pixel(frame, width, height, x, y, threshold, coefficients):
     centre = sample(0, 0)
     neighbour_sum = sum(sample(dx, dy) for dx, dy in NEIGHBOUR_OFFSETS)
     margin = 256 * abs(8 * centre - neighbour_sum) - threshold * neighbour_sum
-    replaced = margin > 0
+    replaced = margin > 0 and not bypass
     if replaced:
         centre = (neighbour_sum + 4) >> 3
 
@@ -70,14 +73,14 @@ def filter_pixel(frame, width, height, x, y, threshold, coefficients):
     return output, replaced, margin, unclipped
 
 
-def filter_frame(frame, width, height, threshold, kernels, statistics=None):
+def filter_frame(frame, width, height, threshold, kernels, statistics=None, bypass=False):
     """Filter a frame of containers; kernels[p] holds c0..c5 of phase p."""
     check_geometry(width, height)
     output = []
     for y in range(height):
         row = []
         for x in range(width):
-            result = filter_pixel(frame, width, height, x, y, threshold, kernels[phase(x, y)])
+            result = filter_pixel(frame, width, height, x, y, threshold, kernels[phase(x, y)], bypass)
             row.append(result[0])
             if statistics is not None:
                 statistics.append((x, y) + result)
@@ -104,6 +107,10 @@ def check_frames(width, height, source, source_stride, destination, destination_
 
 
 # registers
+
+def threshold_word(threshold, bypass=False):
+    return (threshold & 0xFF) | (BYPASS if bypass else 0)
+
 
 def coefficient_words(kernel):
     low = 0
@@ -270,6 +277,27 @@ def self_test():
     expect("threshold 0 keeps an even centre", result[1], False)
     result = filter_pixel(flat, width, height, 4, 2, 0, IDENTITY_COEFFICIENTS)
     expect("rounded replacement", result[0], (800 * 6 + 805 + 3000 + 4) >> 3)
+
+    # bypass keeps the centre and leaves the kernel as it is
+    flat = [[800] * width for _ in range(height)]
+    flat[4][6] = 4095
+    flat[0][0] = 0
+    smoothing = (32, 4, 2, 1, 0, 0)
+    result = filter_pixel(flat, width, height, 6, 4, 255, IDENTITY_COEFFICIENTS)
+    expect("threshold 255 replaces a hot pixel", result[1], True)
+    result = filter_pixel(flat, width, height, 6, 4, 255, IDENTITY_COEFFICIENTS, bypass=True)
+    expect("bypass keeps a hot pixel", result[:2], (4095, False))
+    result = filter_pixel(flat, width, height, 6, 4, 32, smoothing, bypass=True)
+    expect("bypass kernel", result[0], (32 * 4095 + 800 * (16 + 8 + 4) + 32) >> 6)
+    # the corner is three of its own eight neighbours after replication
+    result = filter_pixel(flat, width, height, 0, 0, 32, IDENTITY_COEFFICIENTS)
+    expect("cold corner replaced", result[:2], ((800 * 5 + 4) >> 3, True))
+    result = filter_pixel(flat, width, height, 0, 0, 32, IDENTITY_COEFFICIENTS, bypass=True)
+    expect("bypass keeps a cold corner", result[:2], (0, False))
+    result = filter_pixel(flat, width, height, 2, 8, 32, smoothing, bypass=True)
+    expect("bypass without outlier", result[0], filter_pixel(flat, width, height, 2, 8, 32, smoothing)[0])
+    expect("threshold word", threshold_word(32, True), 0x120)
+    expect("revision 0x0101", IDENTIFIERS[0x0101] & 0xFFFF, 0x0101)
 
     # corner pixel takes replicated neighbours of its own colour
     ramp = [[x + 100 * y for x in range(width)] for y in range(height)]

@@ -74,17 +74,17 @@ def source_padding(row, index):
 
 
 def write_case(name, frame, width, height, source, source_stride, destination, destination_stride,
-               threshold, kernels, requirements=None):
+               threshold, kernels, requirements=None, bypass=False):
     model.check_frames(width, height, source, source_stride, destination, destination_stride)
     statistics = []
-    output = model.filter_frame(frame, width, height, threshold, kernels, statistics)
+    output = model.filter_frame(frame, width, height, threshold, kernels, statistics, bypass)
     check_requirements(name, statistics, requirements or {})
 
     source_words = model.frame_image(frame, width, height, source_stride, source_padding)
     expected_words = model.destination_image(output, width, height, destination_stride, DESTINATION_FILL)
     tiles_x, tiles_y = model.tile_counts(width, height)
 
-    config = [width, height, source, source_stride, destination, destination_stride, threshold]
+    config = [width, height, source, source_stride, destination, destination_stride, model.threshold_word(threshold, bypass)]
     for kernel in kernels:
         config.extend(model.coefficient_words(kernel))
     config.extend([
@@ -193,7 +193,43 @@ def main():
                0x0600000000, 256, 0x0610000000, 320, 36, [SMOOTH, SHARPEN, SHARPEN, SMOOTH])
     write_case("short_tiles", natural_image(128, 8, 15), 128, 8,
                0x0620000000, 256, 0x0630000000, 256, 32, [SHARPEN, SMOOTH, SMOOTH, SHARPEN])
+
+    # revision 0x0101: one frame with BYPASS clear and set, at the same addresses
+    bypass_frame = natural_image(72, 40, 16, 0)
+    outliers = {(0, 17): 4000, (71, 39): 0, (33, 10): 3900, (46, 25): 150, (64, 0): 3800, (13, 33): 100,
+                (70, 6): 3700, (26, 38): 50}
+    for (x, y), value in outliers.items():
+        bypass_frame[y][x] = value
+    bypass_kernels = [SMOOTH, SHARPEN, SHARPEN, SMOOTH]
+    replaced = write_case("bypass_off", bypass_frame, 72, 40, 0x0700000000, 192, 0x0710000000, 192,
+                          model.DEFAULT_THRESHOLD, bypass_kernels)
+    kept = write_case("bypass_on", bypass_frame, 72, 40, 0x0700000000, 192, 0x0710000000, 192,
+                      model.DEFAULT_THRESHOLD, bypass_kernels, bypass=True)
+    check_bypass(bypass_frame, outliers, replaced, kept)
     return 0
+
+
+def check_bypass(frame, outliers, replaced, kept):
+    # every outlier is replaced without BYPASS, and kept and filtered with it, some clipped
+    width = len(frame[0])
+    height = len(frame)
+    if sum(1 for entry in kept if entry[3]):
+        raise SystemExit("bypass_on: a pixel is replaced")
+    lanes = set()
+    on_edge = 0
+    clipped = {"high": 0, "low": 0, "none": 0}
+    for x, y in outliers:
+        off = replaced[y * width + x]
+        on = kept[y * width + x]
+        if not off[3]:
+            raise SystemExit("bypass_off: outlier at (%d, %d) is not replaced" % (x, y))
+        if on[2] == off[2] or on[2] == frame[y][x]:
+            raise SystemExit("bypass_on: outlier at (%d, %d) gives %d, %d without BYPASS" % (x, y, on[2], off[2]))
+        lanes.add(x % 4)
+        on_edge += x in (0, width - 1) or y in (0, height - 1)
+        clipped["high" if on[5] > model.PIXEL_MAX else "low" if on[5] < 0 else "none"] += 1
+    if len(lanes) != 4 or on_edge < 2 or min(clipped.values()) == 0:
+        raise SystemExit("bypass cases: outliers in %d lanes, %d on a frame edge, clipped %s" % (len(lanes), on_edge, clipped))
 
 
 if __name__ == "__main__":
