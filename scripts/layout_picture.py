@@ -22,7 +22,7 @@ colours = {
     "cell lane": 0xbcbd22,
     "cell u_merger": 0xff7f0e,
     "cell other": 0xc7c7c7,
-    "mark": 0xe6002e,
+    "mark": 0xe377c2,
 }
 outlined = {"die", "core", "blockage", "soft", "mark"}
 
@@ -44,7 +44,7 @@ with open(dump_file) as dump:
         if kind == "pin":
             box = box.enlarged(300, 300)
         if kind == "mark":
-            box = box.enlarged(2500, 2500)
+            box = box.enlarged(3000, 3000)
         top.shapes(layers[kind]).insert(box)
 
 view = klayout.lay.LayoutView()
