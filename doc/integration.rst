@@ -8,6 +8,31 @@ the NoC, its own register port, interrupt, clocks and resets, and no signal pass
 Both instances come from the same views. The ports and their behaviour are specified in
 *Lamu-ISP Interface*, and the design, floorplan and budgets in *Lamu-ISP Specification*.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, the replacement bypass of revision 0x0101 (*Lamu-ISP
+Interface*, section Replacement bypass). It is made on the routed database of release 1.0, which
+keeps every cell, pin, wire outside the changed nets and the clock tree, and adds 27 cells. For the
+SoC the changes are these (run release_1.1 against run release_1.0):
+
+- ID reads 0x4C4D0101, and THRESHOLD bit 8 is BYPASS (RW, reset 0). Software that sets it must
+  check the ID first, because release 1.0 ignores the bit.
+- The LEF, the pin order, the cell-list script and its lists are the same files as in release 1.0.
+  The outline, pins, keep-out and orientation rules do not change.
+- The GDS, netlist and SPEF change with the 27 cells and the 85 re-routed nets.
+- In the Liberty models the register-port input arcs change where the new read decode adds paths
+  from ``reg_addr``, ``reg_req``, ``reg_we`` and ``reg_wdata[8]``. The worst register-port input
+  setup grows from 499.3 to 509.4 ps at SS (329.4 to 336.1 at TT, 234.3 to 239.1 at FF), and the
+  worst register-port hold stays at 84.2 ps at SS. The ``scan_en`` setup to ``clk`` at FF grows by
+  20 ps, within the 1.60 ns asked for at SS. Every other arc moves by less than 1.1 ps.
+- The ``func`` SDC files and the ``shift`` files at SS and TT name other reference pins, because
+  the mean clock arrival at the port registers moved by a fraction of a picosecond. The budgets
+  themselves are the same.
+- Scan chain 15 holds 398 flip-flops and chains 0 to 14 hold 381 or 382.
+- The slack, clock, IR and power figures below hold for both releases unless a row gives two
+  values.
+
 Clocks and resets
 =================
 

@@ -32,7 +32,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO_RESULTS)/1_2_yosys.v
-$(ECO_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/patched eco/config.mk $(FLOW_SYNTH_INPUTS) | $(FLOW_CELLS)
+$(ECO_RESULTS)/1_2_yosys.v: eco/rtl.patch eco/config.mk eco/design.json $(FLOW_SYNTH_INPUTS) | $(ECO_SOURCE)/patched $(FLOW_CELLS)
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -93,8 +93,15 @@ eco1-checks: eco1-final eco1-synth eco1-source
 signoff-eco1: eco1-views-check eco1-synth eco1-source
 	mkdir -p build/signoff
 	-bash -o pipefail -c 'signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/lamu_isp_eco1.log'
-	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory eco1-checks eco1-rerouted
 	tail -n 1 build/signoff/lamu_isp_eco1.log | grep '^SIGNOFF PASS'
+
+# nets whose wires differ from release 1.0, the changed ones and the neighbours the router moved
+.PHONY: eco1-rerouted
+eco1-rerouted: eco1-final
+	python3 scripts/rerouted_nets.py $(FLOW_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(FLOW_WORK)/reports/asap7/lamu_isp/eco1/5_5_eco1_nets.txt > build/eco1/rerouted_nets.txt
+	cat build/eco1/rerouted_nets.txt
 
 # renews the lamu_isp_eco1 rows of runs/signoff.csv
 record-eco1: eco1-views eco1-synth eco1-source

@@ -308,15 +308,25 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend endpoints [[instance "lane\[$lane\].u_lane.replace_centre\$_DFF_P_"] getName]/D
 }
 
+# The ECO has no repair step of its own, because its endpoints met timing in the first run. A
+# negative slack at any of them stops the stage, so that repair is added at those pins only.
 proc endpoint_slack {title} {
   set report [open [file join $::reports 5_5_eco1_endpoints.txt] a]
   puts $report "$title (ps, worst corner)"
+  set failing 0
   foreach name $::endpoints {
     set pin [get_pins [string map {\\ {}} $name]]
-    puts $report [format "  %-56s setup %8.1f  hold %8.1f" [get_full_name $pin] \
-      [get_property $pin slack_max] [get_property $pin slack_min]]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts $report [format "  %-56s setup %8.1f  hold %8.1f" [get_full_name $pin] $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr failing
+    }
   }
   close $report
+  if {$failing} {
+    utl::error FLW 108 "eco: $failing ECO endpoints miss timing $title"
+  }
 }
 
 file delete [file join $reports 5_5_eco1_endpoints.txt]

@@ -13,6 +13,7 @@ lamu_isp,setup_slack_ns,0.006534
 lamu_isp,synth_cells,47475
 lamu_isp,timed_endpoints,27218
 lamu_isp,wire_length_um,308970
+lamu_isp_eco1,bench_tile_cycles,543
 lamu_isp_eco1,cell_area_um2,7039.82
 lamu_isp_eco1,core_area_um2,25110.4
 lamu_isp_eco1,die_area_um2,27084
@@ -21,6 +22,7 @@ lamu_isp_eco1,exceptions,18
 lamu_isp_eco1,hold_slack_ns,0.00476
 lamu_isp_eco1,max_delays_ns,0.943
 lamu_isp_eco1,period_ns,0.943
+lamu_isp_eco1,power_mw,109.651
 lamu_isp_eco1,setup_slack_ns,0.006526
 lamu_isp_eco1,synth_cells,47851
 lamu_isp_eco1,timed_endpoints,27242
