@@ -227,15 +227,17 @@ way as the architecture, and four cases were found. The run record "ECO 1" gives
        release's own slack (+6.5 ps, +4.8 ps), so it reworks 1.0 paths before any ECO cell exists.
        Earlier rounds moved about 100 cells to legalize a few resized ones.
      - moderate
-     - Repair is limited to the ECO's own endpoints and new chain links, at the limits' margins.
-       Every 1.0 cell is locked while the new cells are legalized.
-     - ``[frozen]`` placement, the cells-moved goal
+     - The ECO does not run the release 1.0 repair. Every 1.0 cell is locked while the new cells
+       are legalized, and the ECO stops if any of its own endpoints or new chain links misses at the
+       limits' margins, so that repair can be added at those pins alone. None missed (hold +16.0 ps
+       or more), so no repair cell was added.
+     - ``[frozen]`` placement, the cells-moved goal, the ECO's endpoint report
    * - E4
      - Routing only the changed nets still moves untouched neighbours (3 in an earlier run), and it
        stopped on DRT-1231 in the register file, where this change lands. The release 1.0 flow
        then routes every net again.
      - moderate
-     - The bound on re-routed nets is the changed nets plus a small allowance, and each moved net is
-       listed. On DRT-1231 the wires of the net at that pin are removed as well and the stage runs
-       again. The ECO never routes every net.
+     - The bound on re-routed nets is the 70 changed nets plus an allowance of 20, and each moved net
+       is listed (15 moved). On DRT-1231 the wires of the net at that pin are removed as well and the
+       stage runs again. The ECO never routes every net. DRT-1231 did not occur.
      - the nets-rerouted goal and the run record "ECO 1"
