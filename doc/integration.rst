@@ -125,7 +125,9 @@ chain crosses a clock domain, and no chain ends on the first stage of a synchron
      - 397
 
 ``scan_in[n]`` enters chain n and ``scan_out[n]`` leaves it, on the south edge. The lengths come
-from run release_1.0, and the shift simulation of the routed netlist passed every chain. The tester
+from run release_1.0, and the shift simulation of the routed netlist passed every chain. Release 1.1
+adds one flip-flop to chain 15 (398) and to five ``clk`` chains (381 or 382 each, 5,722 in all), and
+its shift simulation passed every chain too (run release_1.1). The tester
 shifts at 100 MHz with ``scan_en`` high. The ``shift`` constraints time every scan port with 4.0 ns
 of external delay at a 10 ns period against the mean arrival of the chain's clock, and the shift
 setup slack is +552 ps at SS (run release_1.0).
@@ -258,8 +260,10 @@ Figures
 =======
 
 The figures below come from run release_1.0 on commit ``a937171``, release 1.0 (the whole
-``signoff`` run, the view read-back and the own checks of ``make signoff``). Run closure on commit
-``2540878`` gave the same layout and figures. Timing, power and IR figures rest on
+``signoff`` run, the view read-back and the own checks of ``make signoff``), and from run
+release_1.1 on commit ``ebcf6af``, release 1.1 (the same of ``make signoff-eco1``). Run closure on
+commit ``2540878`` gave the same layout and figures as release 1.0. A row with one value holds for
+both releases. Timing, power and IR figures rest on
 the SRAMs' typical-only views and are estimates.
 
 .. list-table::
@@ -277,7 +281,7 @@ the SRAMs' typical-only views and are estimates.
      - 224.10 x 112.05, inset 4.32 east and west, 2.16 north and south
    * - instances
      - about 50,000
-     - 47,475 synthesized, 49,617 logic cells routed
+     - 1.0: 47,475 synthesized, 49,617 placed; 1.1: 47,851 in the patched synthesis, 49,644 placed
    * - macros
      - 14
      - 13 ``fakeram7_128x64``, 1 ``fakeram_256x128``
@@ -286,31 +290,32 @@ the SRAMs' typical-only views and are estimates.
      - 51.8% at the floorplan, 53.7% routed
    * - power in ``func`` on the workload, TT (mW)
      -
-     - 109.6, of which 87.0 in the macros (42.0 from their Liberty views and 45.0 assumed)
+     - 1.0: 109.6, 1.1: 109.7, of which 87.0 in the macros (42.0 from their Liberty views and 45.0
+       assumed)
    * - static IR drop, block share
      - 3% of 0.7 V on each rail
      - VDD 1.96% (13.7 mV), VSS 2.08% (14.6 mV)
    * - worst setup slack, ``func`` (ps)
      - 0 or more
-     - SS +6.5, TT +172.6, FF +250.5
+     - SS +6.5, TT +172.6 (1.1: +172.7), FF +250.5 (1.1: +251.4)
    * - worst hold slack, ``func`` (ps)
      - 0 or more
      - SS +18.1, TT +13.4, FF +4.8
    * - worst setup slack, ``shift`` (ps)
      - 0 or more
-     - SS +552.4, TT +648.2, FF +702.8
+     - SS +552.4 (1.1: +552.7), TT +648.2 (1.1: +648.4), FF +702.8 (1.1: +702.9)
    * - worst hold slack, ``shift`` (ps)
      - 0 or more
      - SS +18.1, TT +13.4, FF +4.8
    * - mean ``clk`` arrival at the port registers (ps)
      -
-     - SS 270.4, TT 203.8, FF 167.0
+     - 1.0: SS 270.4, TT 203.8, FF 167.0; 1.1: SS 271.1, TT 204.3, FF 167.4
    * - mean ``reg_clk`` arrival at the port registers (ps)
      -
-     - SS 166.3, TT 123.1, FF 99.3
+     - SS 166.3 (1.1: 166.4), TT 123.1, FF 99.3
    * - port register skew about the mean, ``clk`` (ps)
      - 47.2
-     - 32.0 at SS
+     - 32.0 at SS (1.1: 31.4)
    * - SLVT share of instances
      - at most 25%
      - 6.3%
@@ -319,12 +324,13 @@ the SRAMs' typical-only views and are estimates.
      - 543
    * - scan chains
      - 16
-     - 380 to 382 flip-flops on ``clk``, 397 on ``reg_clk``
+     - 1.0: 380 to 382 flip-flops on ``clk``, 397 on ``reg_clk``; 1.1: 381 or 382, and 398
 
 The port arcs of the Liberty views are given below as the worst of each group, in ps at the
 block's clock pin, with clock-to-output at a 10 fF load. They include the block's own clock tree,
 whose mean arrival at the port registers is given above, and come from the views of run
-release_1.0, which are those of run views.
+release_1.0, which are those of run views. The release 1.1 views differ only in the register-port
+input rows (section Release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -129,3 +129,21 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - release 1.0, the layout of ``closure``
+   * - ``eco1_first``
+     - ECO 1 on the ``release_1.0`` database, GDS, views read back, whole sign-off of
+       ``lamu_isp_eco1``, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 27 cells added, 0 moved, 85 nets re-routed (70 changed)
+   * - ``release_1.1``
+     - release 1.0 rebuilt, ECO 1, GDS, views read back, whole sign-off of ``lamu_isp_eco1`` with
+       the release bars, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - release 1.1, the layout of ``eco1_first``

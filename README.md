@@ -3,58 +3,75 @@
 Lamu-ISP is the tiled raw-Bayer denoise and filter engine of a phone camera SoC. It reads 12-bit
 Bayer frames from DRAM in 64 x 32 tiles over an AXI4 read port, replaces pixels that stand out from
 their eight same-colour neighbours, applies a 5 x 5 kernel with six coefficients per Bayer phase in
-four filter lanes, and writes the result back over an AXI4 write port. Software programs it over a
+four filter lanes, and writes the result back over an AXI4 write port. From release 1.1 the
+replacement can be turned off for a frame. Software programs it over a
 register port on its own clock. The block is one flat level, `lamu_isp`, on ASAP7 with the
 yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 14 SRAM macros.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 1.1](runs/eco1.png)
 
-The picture shows the routed design of release 1.0 (run `release_1.0`), flip-flops coloured by unit: tile-buffer banks in two rows of three pairs with their
-channels, the halo cache under the read-port pins, the write-back buffer on the east side and the
-keep-out (red) at the north-east corner.
+The picture shows the routed design of release 1.1 (run `release_1.1`), flip-flops coloured by
+unit: tile-buffer banks in two rows of three pairs with their channels, the halo cache under the
+read-port pins, the write-back buffer on the east side and the keep-out (red) at the north-east
+corner. The pink squares mark the 27 cells of ECO 1. Release 1.0 (`runs/routed.png`) is the same
+layout without them.
 
 ## Status
 
-Release 1.0 is commit `a937171` (tag `v1.0`), and the design is **signed off**. `make signoff
-SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
-`build/` empty, took the frozen RTL (commit `1b741b3`, see *Lamu-ISP Specification*, section RTL
-freeze) through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill and GDS,
-built the hand-off views and read each back, and ran the whole `signoff` run with the release bars
-in both modes at both corners and the own checks, in one piece in 141 minutes (run `release_1.0`,
-`runs/release_1_0.rst`). It ended **SIGNOFF PASS** with 29 checks passed and frozen, antenna,
-rebuilt, levels and faults not applicable, every own check passed, and `signoff/pending` is empty.
-The release commit changed no input of the flow after run `closure` (commit `2540878`), and both
-runs gave the same layout and figures. The figures below come from run `release_1.0`. Timing, power
-and IR figures rest on the SRAMs' typical-only views and are estimates.
+Two releases are signed off.
 
-| Target | Limit | Measured | Run |
+- Release 1.0 is commit `a937171` (tag `v1.0`), revision 0x0100. `make signoff
+  SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
+  `build/` empty, took the frozen RTL through synthesis, floorplan, placement, clock tree, routing,
+  the ECO stage, fill and GDS, built the hand-off views and read each back, and ran the whole
+  `signoff` run with the release bars and the own checks in 141 minutes (run `release_1.0`,
+  `runs/release_1_0.rst`). It ended **SIGNOFF PASS** with 29 checks passed.
+- Release 1.1 is commit `ebcf6af` (tag `v1.1`), revision 0x0101: release 1.0 with ECO 1, which adds
+  BYPASS (THRESHOLD bit 8) to turn the pixel replacement off for a frame. The ECO is a script on the
+  release 1.0 routed database (`eco/eco1.tcl`) that adds 6 scan flip-flops and 21 gates in free
+  sites, moves no cell and routes only the 70 changed nets. `make signoff-eco1
+  SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
+  `build/` empty, rebuilt the release 1.0 database, ran the ECO, fill and GDS, built the views of the
+  ECO database and read each back, and ran the whole `signoff` run of `lamu_isp_eco1` with the
+  release bars and the own checks in one piece in 201 minutes (run `release_1.1`,
+  `runs/release_1_1.rst`). It ended **SIGNOFF PASS** with 30 checks passed, frozen and record among
+  them, and every own check passed. The release 1.0 database that it rebuilt gives the layout dump
+  of run `release_1.0`, and `make signoff` for release 1.0 in the same checkout then ended **SIGNOFF
+  PASS** again with 29 checks passed.
+
+`signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
+are estimates.
+
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps, routed and extracted (shift mode +552 ps) | `release_1.0`, whole `signoff` |
-| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | `release_1.0`, whole `signoff` |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | `release_1.0`, whole `signoff` |
-| slew, capacitance and fanout | Liberty's | met in both modes | `release_1.0`, whole `signoff` |
-| tile time | 600 cycles | 543 cycles | `release_1.0`, whole `signoff` (bench `workload`) |
-| latency, tile-buffer read to write-back write | 10 cycles | 10 cycles, asserted on every word | every bench run |
-| SLVT share | 25% of instances | 6.3% routed | `release_1.0`, `check_slvt.tcl` |
-| cells outside the approved list | none | none in the synthesized, post-tree and routed netlists | `release_1.0`, `check_cells.tcl` |
-| size | about 50,000 instances | 47,475 synthesized, 49,617 logic cells routed | `release_1.0`, whole `signoff` |
-| die area (goal) | 27,085 um2 | die 232.74 x 116.37 um (27,084 um2), core 224.10 x 112.05 um, routed cells and macros on 52.7% of the core, which is 53.7% of the core outside the keep-out | `release_1.0`, whole `signoff` |
-| keep-out | 28 x 22 um, no cells, no M1-M4 | met, and open on M1-M4 in the LEF | `release_1.0`, `check_floorplan.tcl` and `views-check` |
-| pin edges | AXI north, register port west | met, and in order in the LEF | `release_1.0`, `check_floorplan.tcl` and `views-check` |
-| macro spacing | 0.072 um from every signal pin to another macro | closest pin 2.208 um away | `release_1.0`, `check_floorplan.tcl` |
-| routing | M2-M7 for signals, no marker | no marker from the router or from `signoff` | `release_1.0`, whole `signoff` |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD), an estimate that counts the macro power about twice | `release_1.0`, whole `signoff` |
-| power on the workload | | 109.6 mW, 87.0 mW of it in the SRAMs, an estimate | `release_1.0`, whole `signoff` |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass (DRC: 0 markers beyond a stock block's) | `release_1.0`, whole `signoff` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | `release_1.0`, whole `signoff` |
-| coverage | 90% of lines and branches | 100% and 100%, with one line excluded and its reason given | `release_1.0`, whole `signoff` |
-| scan | 16 chains, one domain each | 16 chains of 380 to 397 flip-flops shift through the routed netlist | `release_1.0`, `scan_shift.sh` |
-| hand-off views | read back as the SoC reads them | LEF, GDS, cell list, the six SDC files and the three Liberty models pass; models within 8 ps of the block after their known limits | `release_1.0`, `views-check` |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
+| slew, capacitance and fanout | Liberty's | met in both modes | met in both modes |
+| tile time | 600 cycles | 543 cycles | 543 cycles |
+| latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word |
+| SLVT share | 25% of instances | 6.3% | 6.3% |
+| cells outside the approved list | none | none (synthesized, post-tree, routed) | none (patched synthesis, ECO database) |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 placed | 47,851 in the patched synthesis, 49,644 placed (27 added) |
+| die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline |
+| keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF |
+| routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
+| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass | pass (equivalence with the patched RTL's synthesis) |
+| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) |
+| scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift |
+| hand-off views | read back as the SoC reads them | pass | pass |
 
-`runs/signoff.csv` comes from a whole run with `--record` on the closure build, and every figure of
-run `release_1.0` equals it. The integration figures, the port arcs and the orientation rules are in
-*Lamu-ISP Integration Notes*, and
-`runs/views.rst` gives the read-back of the views.
+The IR-drop and power figures count the SRAM power about twice (see below). `runs/signoff.csv`
+holds the figures of `lamu_isp` from a whole run with `--record` on the closure build and those of
+`lamu_isp_eco1` from one on the ECO database of run `eco1_first`, and each release run's figures
+lie within the record check's 2% of them. What changes for the SoC between the releases, the
+integration figures, the port arcs and the orientation rules are in *Lamu-ISP Integration Notes*.
+`runs/eco1.rst` gives the ECO's cells, nets, chains and slack, and `runs/views.rst` the read-back of
+the views.
 
 ### Known weaknesses
 
@@ -70,20 +87,38 @@ run `release_1.0` equals it. The integration figures, the port arcs and the orie
 - The IR-drop analysis places the bump array symmetrically on the die and takes each bump as a
   16 um pad. Another phase of the SoC's array moves the worst point.
 - Mirrored instances are not supported, because a mirrored pin would fall off the M5 and M7 tracks.
-- Two mutants survive. Removing the DONE sender's wait for a pending write error cannot be seen,
-  because the earlier error of such a pair has already set WRITE_ERROR. Inverting one bit of the
-  read-error spacing counter changes the spacing but still keeps each toggle level for more than a
-  `reg_clk` period.
+- Two mutants survive in each release. In release 1.0, removing the DONE sender's wait for a pending
+  write error cannot be seen, because the earlier error of such a pair has already set WRITE_ERROR.
+  In release 1.1 the draw differs: sticking the `~m_axi_wvalid` term of the merger's frame end at 0
+  cannot be seen under legal AXI, because a burst's response never comes before its last write beat.
+  In both, inverting one bit of the read-error spacing counter changes the spacing but still keeps
+  each toggle level for more than a `reg_clk` period.
+- No mutant of the release 1.1 draw touches the bypass logic, so the mutant figure does not measure
+  the new bench runs. Five hand-made mutants of the patched RTL (gate removed, reset value 1, lanes
+  fed the live register, read bit 8 missing, writes not held in the capture wait) were each caught
+  by the new runs, in a scratch copy that is not kept.
+- The bench's capture-wait check of BYPASS rests on the delayed `reg_ack` alone, because a write
+  that escaped the hold would still land before the capture. BYPASS is not exercised with a
+  one-cycle reset pulse, with another THRESHOLD than 0x20, or on a frame other than the 72 x 40
+  case, and no release 1.0 run writes bit 8 and checks that the frame still replaces.
 - The coverage exclusion of the write-back latency check's two-entry pop takes its whole line, so
   the arm that the bench reaches is no longer counted either.
 - After a `clk` reset the bench sends its first START at the restart limit of *Lamu-ISP
   Interface*, section Reset timing, so a design that accepted a START earlier than the interface
   allows would not be caught. The short `reg_rst_n` pulse is not exercised between a START and its
   capture.
-- The ECO stage routes only the changed nets first, and in runs `closure` and `release_1.0` that
-  stopped on a pin without an access point (DRT-1231) on a register that the round had not touched. The flow
-  then runs the stage again with every net routed, and the cause was not found
-  (`runs/eco_incremental.rst`).
+- The release 1.0 ECO stage routes only the changed nets first, and in runs `closure` and
+  `release_1.0` that stopped on a pin without an access point (DRT-1231) on a register that the
+  round had not touched. That flow then runs the stage again with every net routed, and the cause
+  was not found (`runs/eco_incremental.rst`). ECO 1 did not meet DRT-1231. Its retry, which routes
+  the net at such a pin as well and never every net, has not been exercised.
+- ECO 1 moved 15 untouched neighbours besides its 70 changed nets, each listed in `runs/eco1.rst`.
+  Holding every other wire in place was not tried. The ECO stage has no repair step: it stops if
+  any ECO endpoint misses timing, and none did.
+- ECO 1 adds short paths from the register port's address and control inputs to `reg_rdata`, so
+  some register-port input arcs of the release 1.1 models differ from release 1.0 by up to 98 ps at
+  SS. The worst of each group moves by at most 10 ps (*Lamu-ISP Integration Notes*, section Release
+  1.1).
 - The AXI inputs keep about 500 hold buffers, because their capture registers sit later on the tree
   than the mean arrival that the port budgets count from (`runs/hold_buffers.rst`).
 - The extraction in OpenROAD rewrites every routed wire, so the ECO stage keeps a copy of each wire
@@ -99,8 +134,9 @@ run `release_1.0` equals it. The integration figures, the port arcs and the orie
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs
 the design off. It also uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator,
-Icarus Verilog, Python 3, tclsh and KLayout's Python module (`$PYTHON_EXE`, for the layout
-read-back). The `.ci/run` script checks for each tool that `make ci` calls.
+Icarus Verilog, Python 3, tclsh, GNU patch and KLayout's Python module (`$PYTHON_EXE`, for the
+layout read-back). The `.ci/run` script installs make and patch if they are missing, and checks for
+each tool that `make ci` calls.
 
 ## Running
 
@@ -109,7 +145,8 @@ The test command is
     make ci
 
 It checks the reference model and that the committed cases are its output, runs `signoff` on the
-locked limits, the testbench, mutants and coverage, runs the four-state simulation, and, beside them,
+locked limits, the testbench, mutants and coverage, runs the four-state simulation, runs the lock
+check and the patched copy's testbench of release 1.1 with its four-state simulation, and, beside them,
 takes the design through synthesis, floorplan and placement, holds the placed design to the cell
 list, SLVT share, floorplan and scan targets, shifts every scan chain, and runs `signoff --early` on
 the placed database.
@@ -123,15 +160,21 @@ the placed database.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order, the cell-list script and its lists, into `build/views` |
 | `make views-check` | each view read back in a fresh session with the installed kit alone, against the routed database and the block's own timing |
 | `make views-check-cases` | the read-backs again on faulty copies of the views, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS, the views and their read-back, the whole `signoff` run and the own checks, failing unless `signoff` ends SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | release 1.0: everything from a clean checkout to GDS, the views and their read-back, the whole `signoff` run and the own checks, failing unless `signoff` ends SIGNOFF PASS and every own check passes; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make record` | a whole `signoff` run on the built design that renews `runs/signoff.csv` |
+| `make eco1-bench`, `make eco1-function` | `signoff` on the patched copy's testbench, and with mutants and coverage |
+| `make eco1-route`, `make eco1-final` | ECO 1 on the release 1.0 routed database, then fill, final report and GDS |
+| `make signoff-eco1` | release 1.1: the release 1.0 database, ECO 1, its views and their read-back, the whole `signoff` run of `lamu_isp_eco1` and the own checks, failing unless both pass |
+| `make record-eco1` | a whole `signoff` run of `lamu_isp_eco1` that renews its rows of `runs/signoff.csv` |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
 
 ## Hand-off views
 
-`make views` builds every view from the routed database into `build/views`, after the flow if
-needed, and `make views-check` reads each back as the SoC reads it. Nothing built is committed.
+`make views` builds every view of release 1.0 from the routed database into `build/views`, after the
+flow if needed, and `make views-check` reads each back as the SoC reads it. `make eco1-views` and
+`make eco1-views-check` do the same for release 1.1 from the ECO database into `build/eco1/views`.
+Nothing built is committed.
 
 | File | View |
 |---|---|
@@ -151,7 +194,8 @@ timing models need.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog of release 1.0, one module per file, frozen |
+| `eco/` | ECO 1: the RTL and testbench patches, the patched copy's design description and synthesis settings, the ECO script and its make targets |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
