@@ -9,7 +9,7 @@ report and GDS steps on it, and ``make signoff-eco1`` adds the views, their read
 ``signoff`` run of ``lamu_isp_eco1`` and the own checks.
 
 The stage was first run on the release 1.0 database of run ``release_1.0`` on eleven threads (run
-``eco1_first``), and then, unchanged, in the release run ``release_1.1`` (``runs/release_1_1.rst``)
+``eco1_first``), and then, unchanged, in the release run ``release_1.1`` (run record "Release 1.1 run")
 from a clean checkout. Both gave the same cells, places, nets and figures. Slack, power and IR
 figures rest on the SRAMs' typical-only views and are estimates.
 
@@ -202,7 +202,7 @@ Times
 
 In run ``eco1_first`` the ECO stage took 19 minutes (pin access 5, routing 11), fill, final report
 and GDS 9, the views and their read-back 18, and the whole ``signoff`` run 20. The times of the
-release run are in ``runs/release_1_1.rst``.
+release run are in the run record "Release 1.1 run".
 
 Not checked
 -----------

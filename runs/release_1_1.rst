@@ -106,4 +106,5 @@ Same as run eco1_first
 ECO 1 in this run added the same 27 cells in the same places, changed the same 70 nets, and its
 endpoint report is the same file as in run ``eco1_first``. The layout dump with the ECO cells marked, the list of re-routed nets and
 the LEF, Liberty and SDC views are the same files as there, and every ``signoff`` figure is equal,
-so ``runs/eco1.rst`` and ``runs/eco1.png`` hold for this run.
+so the run record "ECO 1: replacement bypass on the release 1.0 layout" and its picture
+(``runs/eco1.png``) hold for this run.
