@@ -52,13 +52,20 @@ power-sources: floorplan
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# the function checks run beside the flow
+# The flow through placement is the longest chain, so it starts at once, and the function checks run
+# one after another beside it. Each chain has a make of its own because ORFS takes its stages from one
+# command line and would run them side by side in a spare job slot. ORFS's metric reports are left
+# out, because no check reads them and their timing reports take up to a minute and a half a stage.
 ci: model cases
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-flow ci-function SKIP_REPORT_METRICS=1
 
-ci-function: function fourstate eco1-bench eco1-fourstate
+ci-function:
+	$(MAKE) -j1 function fourstate eco1-bench eco1-fourstate
 
-ci-flow: checks early scan-shift power-sources
+# the checks of the placed design side by side, the two long ones first
+ci-flow:
+	$(MAKE) -j1 power-sources place
+	$(MAKE) -j3 early scan-shift checks
 
 # hand-off views from the routed database
 .PHONY: views views-check views-check-cases routed-checks record
@@ -153,3 +160,4 @@ record: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/record
 
 include eco/eco.mk
+include eco/eco2.mk

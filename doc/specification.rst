@@ -704,6 +704,72 @@ views and are estimates.
 
 The ``reg_clk`` tree starts at the west edge and serves the register file alone.
 
+Spare cells
+-----------
+
+From release 1.2 the layout holds spare cells, so that a fix after tapeout can be made on the metal
+masks alone. They are added to the routed database of release 1.1 in free sites, and no cell of
+release 1.1 moves. Clusters stand at the centres of a grid of about 20 um over the core, except
+where a centre falls on a macro, its row halo or the keep-out, and one more cluster stands halfway
+along each of the six channels between the two banks of a pair, where the banks' write registers
+and read selects sit. The grid alone leaves some of these channels without a cluster nearby, and
+their M1 to M4 are blocked above the banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Spare
+     - Cell
+     - Number per cluster
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - inverters
+     - ``INVx1_ASAP7_75t_SL``, ``INVx2_ASAP7_75t_SL``
+     - 1 each
+   * - buffer
+     - ``BUFx2_ASAP7_75t_SL``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_SL``, ``NOR2x1_ASAP7_75t_SL``
+     - 2 each
+   * - AND2, OR2, XOR2
+     - ``AND2x2_ASAP7_75t_SL``, ``OR2x2_ASAP7_75t_SL``, ``XOR2x1_ASAP7_75t_SL``
+     - 1 each
+   * - AOI22, OAI21
+     - ``AOI22x1_ASAP7_75t_SL``, ``OAI21x1_ASAP7_75t_SL``
+     - 1 each
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_L``
+     - 1 in every tenth cluster
+   * - tie cell
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The gates are SLVT because a metal-only change cannot change a cell's flavour and often drives
+longer wires than the logic it mends. The flip-flops and clock gates are LVT, since the approved
+list has no SLVT sequential cell. Each spare is named ``spare_NN_ROLE`` with its cluster number
+``NN`` (for example ``spare_07_nand1``). Every input of a cluster's spares, clock and scan enable
+included, is tied to the cluster's tie cell, so no spare switches, and their outputs are left open.
+The spare flip-flops are on no clock tree and no chain, and the scan check counts every scan
+flip-flop except them. The spare list, written from the database with each cell's name, cell,
+place and cluster, is handed over with the views.
+
+A later metal-only change follows these rules:
+
+- A spare is used where it stands. Its input is cut from the tie net and its pins are wired on the
+  metal layers, and every cell and fill cell stays in its place.
+- A used spare flip-flop takes its clock from a leaf net of the clock gate of the registers that it
+  joins, never from the nearest leaf of another gate, because each leaf belongs to one gate and a
+  register on another gate's leaf loads only when that gate opens. A bit with an enable of its own
+  takes a spare clock gate.
+- A used spare flip-flop joins a chain of its own domain beside a register of the same leaf. It
+  takes the scan input of the link that leaves that register, and the register that followed takes
+  the spare's output through an inverter, so that the chain keeps its length parity and the follower
+  still receives the value it received before. Its scan enable is ``scan_en`` from the chain's
+  neighbour.
+
 Budgets
 =======
 

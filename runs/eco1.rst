@@ -125,9 +125,10 @@ reports these endpoints (``5_5_eco1_endpoints.txt``) and stops with FLW-0108 if 
 so that repair can be added at those pins alone. With the bound raised to 100 ps of setup in a
 scratch copy, it stopped after legalization on the four ``replace_centre`` pins::
 
-    [ERROR FLW-0108] eco: 4 ECO endpoints miss timing placed, placement parasitics The table gives sign-off's
-slack (``scripts/slack_table.tcl`` on the ``signoff`` runs of release 1.0 and of ``lamu_isp_eco1``),
-setup at SS and hold at FF, in ps.
+    [ERROR FLW-0108] eco: 4 ECO endpoints miss timing placed, placement parasitics
+
+The table gives sign-off's slack (``scripts/slack_table.tcl`` on the ``signoff`` runs of release 1.0
+and of ``lamu_isp_eco1``), setup at SS and hold at FF, in ps.
 
 .. list-table::
    :header-rows: 1

@@ -27,3 +27,17 @@ lamu_isp_eco1,setup_slack_ns,0.006526
 lamu_isp_eco1,synth_cells,47851
 lamu_isp_eco1,timed_endpoints,27242
 lamu_isp_eco1,wire_length_um,309787
+lamu_isp_eco2,bench_tile_cycles,543
+lamu_isp_eco2,cell_area_um2,7118.41
+lamu_isp_eco2,core_area_um2,25110.4
+lamu_isp_eco2,die_area_um2,27084
+lamu_isp_eco2,excepted_endpoints,1392
+lamu_isp_eco2,exceptions,18
+lamu_isp_eco2,hold_slack_ns,0.004761
+lamu_isp_eco2,max_delays_ns,0.943
+lamu_isp_eco2,period_ns,0.943
+lamu_isp_eco2,power_mw,109.658
+lamu_isp_eco2,setup_slack_ns,0.006495
+lamu_isp_eco2,synth_cells,47851
+lamu_isp_eco2,timed_endpoints,27242
+lamu_isp_eco2,wire_length_um,310123

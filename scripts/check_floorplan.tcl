@@ -404,9 +404,16 @@ proc scan_stops {net inversions} {
   return $stops
 }
 
+# Spare flip-flops stay off the chains until a metal-only change uses one.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -461,7 +468,7 @@ if {$chained != $scan_flops} {
   lappend chain_faults "$chained of $scan_flops scan flip-flops on the chains"
 }
 verdict scan_chains [expr {![llength $chain_faults] && $scan_flops > 0}] \
-  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, such as [lindex $chain_faults 0]" : "16 chains, $scan_flops flip-flops, lengths [join $lengths { }]"}]
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, such as [lindex $chain_faults 0]" : "16 chains, $scan_flops flip-flops, lengths [join $lengths { }], $spare_flops spare flip-flops off the chains"}]
 
 # supplies: every power and ground pin of every instance on a supply net of its kind
 set unconnected {}

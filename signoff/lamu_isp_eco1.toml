@@ -1,4 +1,4 @@
-include = ["signoff/lamu_isp_eco1.limits.toml", "signoff/lamu_isp.power.toml"]
+include = ["signoff/lamu_isp_eco1.limits.toml", "signoff/lamu_isp.power.toml", "signoff/lamu_isp_bypass.faults.toml"]
 design = "eco/design.json"
 patience = 4
 

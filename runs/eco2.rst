@@ -1,0 +1,129 @@
+ECO 2: spare cells on the release 1.1 layout
+============================================
+
+ECO 2 adds spare cells to the routed database of release 1.1, so that a fix after tapeout can be
+built on the metal masks alone. The stage ``eco/eco2.tcl`` (``make eco2-route``) starts from the
+release 1.1 ``6_final.odb``, finds the cluster places by query, creates the spares and their tie
+cells, places them in free sites with every release 1.1 cell locked, and routes only the tie nets.
+``make eco2-final`` runs the release 1.0 fill, final report and GDS steps on it, and ``make
+signoff-eco2`` adds the views, the timing-model pair, their read-back, the whole ``signoff`` run of
+``lamu_isp_eco2`` and the own checks. The function, the RTL and the ID (0x4C4D0101) are those of
+release 1.1.
+
+The stage ran twice on the release 1.1 database of run ``release_1.1``. Run ``eco2_first`` (seven
+threads) put each cluster at its grid point. Run ``eco2_second`` (eleven threads, the thread count
+of the release runs) moved each cluster to the emptiest window near its point, and its database
+gave the ``lamu_isp_eco2`` rows of ``runs/signoff.csv`` (``signoff run --record``). Slack, power and
+IR figures rest on the SRAMs' typical-only views and are estimates.
+
+Clusters
+--------
+
+The core (224.10 x 112.05 um) is divided into 11 x 6 squares of 20.37 x 18.68 um. Of the 66
+centres, 22 fall on a macro, its row halo or the keep-out (rows, macros with the halo of the
+tapcell step, and the placement blockage, read from the database) and are skipped, which leaves
+44. One more point stands halfway along each of the six channels between the two banks of a pair,
+at the middle of the bank height. That gives 50 clusters, numbered 0 to 43 on the grid from the
+south-west corner and 44 to 49 in the channels.
+
+Each cluster has 14 cells, and clusters 0, 10, 20, 30 and 40 a clock gate as well: 705 cells in all
+(50 ``SDFHx1_ASAP7_75t_L``, 5 ``ICGx1_ASAP7_75t_L``, 50 ``TIELOx1_ASAP7_75t_L`` and 600 SLVT gates).
+Every input of a cluster's spares, clock and scan enable included, is on the net
+``spare_NN_tie_lo`` of its tie cell. The spare list (``spare_cells.txt``, handed over with the
+views) gives each cell's name, master, place and cluster.
+
+In run ``eco2_first`` the router moved 152 untouched nets besides the 50 tie nets, 124 of them
+with a pin within 1 um of a spare. Clusters in empty parts of the core moved none, and clusters in
+logic of 30 to 68% cell density up to 12 each. In run ``eco2_second`` each cluster therefore goes to
+the window of 4.0 x 2.16 um with the least cell area within 5 um of its point, at a cost of 1% of
+density for each micron of distance (``5_5_eco2_clusters.txt``). 37 of the 50 clusters moved, the
+mean density of their windows fell from 0.44 to 0.25, and the moved nets fell to 113.
+
+Routing
+-------
+
+The legalizer put every spare within 1.55 um of its cluster's place. Global routing added no net
+to the 50 tie nets. Detailed routing of the whole die then took five iterations and ended with no
+marker:
+
+.. code-block:: text
+
+    Completing 100% with 189 violations.
+    Completing 100% with 126 violations.
+    Completing 100% with 128 violations.
+    Completing 100% with 28 violations.
+    Completing 100% with 0 violations.
+
+No pin lacked an access point (no DRT-1231), so the retry that routes the net at such a pin as
+well was not exercised. ``make eco2-rerouted`` compares the DEF of release 1.1 with that of ECO 2:
+163 nets differ, the 50 tie nets and 113 untouched nets that the router moved:
+
+.. code-block:: text
+
+RUN_MOVED_LIST
+
+Distances and trial mapping
+---------------------------
+
+``make eco2-spares`` (``scripts/spare_reach.tcl``) reads the spare list, checks each entry against
+the database, and measures from the centre of every placed standard cell (fill, taps and decaps
+left out) to the nearest cluster centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Distance to the nearest cluster
+     - Median
+     - 99th percentile
+     - Worst
+   * - run ``eco2_first``, clusters at their points
+     - 7.8 um
+     - 15.6 um
+     - 22.2 um
+   * - run ``eco2_second``, clusters in the emptiest window
+     - 8.4 um
+     - 18.7 um
+     - 25.8 um
+
+The worst cell in both runs is ``hold6512`` at (55.2, 114.1) um, by the north edge beside the halo
+cache, whose grid point falls on the cache's halo. In run ``eco2_second`` 2,579 of 49,644 cells
+lie farther than 15 um from a cluster, and 302 farther than 20 um.
+
+Each of ECO 1's 27 cells was then rebuilt, in the order of the ECO 1 cell report, from the nearest
+cluster that still had the spares it needs. A gate that no cluster holds is built from several
+spares of one cluster (AND4 as two NAND2 into a NOR2, OR5 as two NOR2 into a NAND2 and an OR2, NOR3
+as an OR2 into a NOR2, AND3 as a NAND2 and an inverter into a NOR2, AO21 as an AOI22 with B on both
+inputs and an inverter). A flip-flop takes the leaf net that its ECO 1 twin is on, which belongs to
+the clock gate of the registers that it joins. Distances are from the ECO 1 cell's centre to the
+farthest spare used. Every cell found a stand-in (run ``eco2_second``):
+
+RUN_TRIAL_TABLE
+
+The read path cells stand 20 to 29 um from their stand-ins, because the nearest clusters' NAND2 and
+NOR2 are used up by the first decoder cells.
+
+Slack and checks
+----------------
+
+RUN_SLACK
+
+The floorplan check counts 6,120 scan flip-flops on 16 chains (381 to 398) and 50 spare flip-flops
+off them, as in release 1.1. On a copy of the ECO 2 database in which ``spare_00_flop`` is renamed
+``unchained_flop`` it fails with ``6120 of 6121 scan flip-flops on the chains``
+(``make eco2-floorplan-case``). Scan shift passes through the 16 chains (1,660 cycles at 10 ns). The
+SLVT share is 7.5% (3,744 of 50,205 logic instances), and every cell is on the approved list.
+
+Times
+-----
+
+RUN_TIMES
+
+Open points
+-----------
+
+- 113 untouched nets were re-routed, more than the tie nets themselves. Holding their wires (the
+  router moves them while it repairs spacing at the new cells' pins) was not tried.
+- Moving clusters to emptier windows cut the moved nets by a quarter but took the 99th percentile
+  distance from 15.6 to 18.7 um.
+- The DRT-1231 retry was not exercised.

@@ -58,7 +58,7 @@ are estimates.
 | routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) |
 | static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
 | power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass | pass | pass (equivalence with the patched RTL's synthesis) |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass, with DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 (the default) |
 | frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) |
