@@ -241,3 +241,63 @@ way as the architecture, and four cases were found. The run record "ECO 1" gives
        is listed (15 moved). On DRT-1231 the wires of the net at that pin are removed as well and the
        stage runs again. The ECO never routes every net. DRT-1231 did not occur.
      - the nets-rerouted goal and the run record "ECO 1"
+
+Review of ECO 2
+---------------
+
+Release 1.2 adds spare cells to the routed database of release 1.1 and hands over a late and an
+early timing model for each corner. The plan for both was reviewed before the scripts were written,
+and five cases were found. The run records "ECO 2" and "Hand-off views" give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flip-flop clocked from the nearest leaf of its domain can sit on the leaf of another
+       clock gate. BYPASS rebuilt from a spare near THRESHOLD on WIDTH's leaf would load only on a
+       WIDTH write, so a THRESHOLD write with bit 8 set would be lost.
+     - serious
+     - A used spare flip-flop takes a leaf net of the clock gate of the registers that it joins, and
+       a bit with its own enable takes a spare clock gate (*Lamu-ISP Specification*, section Spare
+       cells).
+     - the spare list and the trial mapping of ECO 1's cells, with each flip-flop's leaf net and
+       clock gate, in the run record "ECO 2"
+   * - S2
+     - A plain 20 um grid misses bank channels. With 16.72 um banks and 18.2 um channels, grid
+       columns can land on the banks of one pair, and the far end of that pair's channel is then
+       40 um from a cluster, up a channel whose M1 to M4 are blocked.
+     - serious
+     - One more cluster stands halfway along each of the six bank channels, found from the banks'
+       places in the database.
+     - the distance from every placed cell to its nearest cluster in the run record "ECO 2"
+   * - S3
+     - ``write_timing_model`` cannot write the pair: it sets the derates aside and writes
+       clock-to-output from the slowest path only. A late arc that carries the derate and is
+       derated again by the SoC is 29 ps pessimistic on a 556 ps arc.
+     - serious
+     - ``eco/views/timing_pair.tcl`` writes the pair from the block's path reports. Check arcs carry
+       the block's derate, and clock-to-output arcs are written without derate.
+     - the pair's read-back of every port at each corner, and the faulty copies with a twice-derated
+       and an underated arc
+   * - S4
+     - OpenSTA maps a ``-min`` or ``-max`` library only onto the arc groups of the linked cell. A
+       late model without hold groups, read first, drops the hold checks of 138 AXI, 48
+       register-port and 16 scan inputs with warnings only.
+     - serious
+     - Both models carry every group, late values in one and early in the other. The read-back
+       counts each port's setup and hold checks through the pair against the block's.
+     - the pair's read-back, and a faulty copy without one hold group, which fails
+   * - S5
+     - The floorplan check fails every scan flip-flop that is off the chains, so 50 spare
+       flip-flops would fail it.
+     - moderate
+     - Spares are named ``spare_NN_ROLE``, and the scan count takes in every scan flip-flop except
+       them.
+     - the floorplan check on the ECO 2 database, and its failure on a copy with one unchained
+       flip-flop of another name (``make eco2-floorplan-case``)

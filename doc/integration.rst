@@ -33,6 +33,32 @@ SoC the changes are these (run release_1.1 against run release_1.0):
 - The slack, clock, IR and power figures below hold for both releases unless a row gives two
   values.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 2, which adds 705 spare cells in 50 clusters (*Lamu-ISP
+Specification*, section Spare cells), and with a late and an early timing model for each corner. The
+function and the ID (0x4C4D0101) are those of release 1.1. ECO 2 is made on the routed database of
+release 1.1, which keeps every cell, pin and the clock tree. For the SoC the changes are these (run
+eco2_second against run release_1.1):
+
+- The GDS, netlist and SPEF carry the spares, their 50 tie cells and tie nets, and 113
+  re-routed nets of release 1.1. Every spare output is open and every spare input is tied low, so
+  no spare switches and the netlist's function is unchanged.
+- The LEF, the pin order, the cell-list script and its lists are the same files as in release 1.1,
+  and the outline, pins, keep-out and orientation rules do not change.
+- The spare list (``spare_cells.txt``) gives every spare's name, cell, place in um and cluster. A
+  later metal-only change starts from it and follows the rules of *Lamu-ISP Specification*, section
+  Spare cells.
+- The timing views are a pair of models for each corner, ``lamu_isp_CORNER_late.lib`` and
+  ``lamu_isp_CORNER_early.lib``, read as in section Timing models. The extra margin that the SoC
+  adds to paths to and from the block falls from 40, 30 and 25 ps to 10 ps at every corner. The
+  single models ``lamu_isp_CORNER.lib`` are still written and read back as in release 1.1, for
+  comparison only.
+- The SLVT share rises from 6.3% to 7.5%, because the spare gates are SLVT.
+- Scan chains, their lengths and the SDC files are those of release 1.1. The spare flip-flops are
+  on no chain.
+
 Clocks and resets
 =================
 
@@ -210,7 +236,9 @@ Hand-off views
      - outline, pins and obstructions, with the keep-out open on every layer below M5 and closed on M5 to M9
    * - Liberty
      - one timing model for each corner (SS 0.63 V 100 C, FF, typical), each written with only its
-       own corner loaded
+       own corner loaded; from release 1.2 also a late and an early model for each corner
+   * - spare list
+     - from release 1.2, the name, cell, place and cluster of every spare cell
    * - netlist
      - the routed Verilog netlist with scan
    * - SPEF
@@ -371,6 +399,54 @@ input rows (section Release 1.1).
 
 Timing models
 =============
+
+Release 1.2
+-----------
+
+From release 1.2 the block is handed over with a pair of Liberty models for each corner. Both are
+written by ``eco/views/timing_pair.tcl`` from the block's own timing on the routed database with its
+extracted parasitics, one corner to a session. The SoC reads the pair of a corner as its maximum and
+minimum library, the late model first:
+
+.. code-block:: tcl
+
+   read_liberty -max lamu_isp_SS_late.lib
+   read_liberty -min lamu_isp_SS_early.lib
+
+OpenSTA links the cell of the first library and maps the other only onto that cell's timing groups,
+so both models carry the same groups, setup, hold and clock-to-output for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Group
+     - Late model
+     - Early model
+   * - setup and hold of each input, against its clock
+     - with the block's derates (5% on cells and nets, 10% on the SRAMs)
+     - the same values
+   * - clock to each output, rising and falling, over the output load
+     - slowest path, without derates
+     - fastest path, without derates
+
+A check arc is the port register's setup or hold moved to the block's pin, with the late data path
+against the early capture clock for setup and the reverse for hold, so the block's on-chip variation
+is already in it. The SoC must not derate the check arcs of the block. The clock-to-output arcs have
+no derate, and the SoC derates them with its own cell derate. Check arcs hold for an input driven
+like the sign-off ``BUFx4_ASAP7_75t_L``. The driver's own delay to the pin is not in them, because the
+SoC times its driver and its wire to each pin. The output tables are indexed by the total
+capacitance on the pin, the block's own wire included. The SoC times the block with propagated
+clocks.
+
+Every port was timed through each pair against the block's own derated timing at the same corner
+(run pair_second, ``runs/views.rst``). Every port that the block times had the same setup and hold
+checks through the pair, and every check lay within +8.7 and -9.6 ps at SS, +6.0 and -6.6 ps at TT and +4.3 and -4.7 ps at FF. The SoC therefore times its
+paths to and from a release 1.2 block with 10 ps of extra uncertainty at SS, TT and FF, for setup and
+hold alike. The reset-pin rule below holds for the pair too.
+
+Releases 1.0 and 1.1
+--------------------
 
 The Liberty views are written by OpenSTA from the routed block with its extracted parasitics, one
 corner to a session, from the ``func`` constraints without the input driving cell. Each was read

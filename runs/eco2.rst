@@ -60,7 +60,33 @@ well was not exercised. ``make eco2-rerouted`` compares the DEF of release 1.1 w
 
 .. code-block:: text
 
-RUN_MOVED_LIST
+    _00081_ _00462_ _00903_ _01281_ _01423_ _01453_ _01463_ _01839_ _02031_ _02033_ _02254_ 
+    _02442_ _02466_ _02683_ _02904_ _03128_ _03208_ _03325_ _03328_ _03348_ _03349_ _03351_ 
+    _03393_ _03752_ _03841_ _03846_ _03890_ _05326_ _05367_ _05415_ _06069_ _06070_ _07956_ 
+    _08033_ _08293_ _08306_ _08307_ _08367_ _08447_ _08578_ _09616_ _25621_ _29330_ _30047_ 
+    _30141_ _30482_ _30661_ _30704_ _30777_ _30990_ _30999_ _31006_ _31177_ _38004_ _43348_ 
+    clknet_3_0__leaf_lane\[3\].u_lane.stage5_clk clknet_3_2_0_lane\[0\].u_lane.stage5_clk 
+    clknet_3_2__leaf_u_tile_buffer.channel\[4\].u_write_gate.gated_clk 
+    clknet_3_5__leaf_u_tile_buffer.channel\[0\].u_write_gate.gated_clk 
+    clknet_4_10__leaf_lane\[1\].u_lane.stage3_clk clknet_4_5__leaf_lane\[0\].u_lane.stage3_clk 
+    clknet_leaf_10_u_scheduler.gated_clk 
+    lane\[0\].u_lane.compress$func$\/work\/release11\/rtl\/lamu_lane.v:286$12858.$result\[7\] 
+    lane\[0\].u_lane.in_tag\[0\] lane\[2\].u_lane.neighbour_input\[11\] 
+    lane\[3\].u_lane.compress$func$\/work\/release11\/rtl\/lamu_lane.v:286$12858.$result\[6\] 
+    lane\[3\].u_lane.group2_product_input\[18\] net3400 net3405 net3417 net3419 net3426 net3469 
+    net3503 net3679 net3742 net4015 net4194 net4386 net4506 net4553 net4591 net4643 net467 net4730 
+    net4892 net4907 net4943 net4947 net4962 net5103 net5169 net5227 net5240 net5305 net5309 
+    net5343 net5361 net5399 net5402 net6060 u_tile_buffer.channel\[2\].u_write_gate.enable 
+    u_tile_buffer.set\[0\].bank\[0\].u_sram.read_data\[33\] 
+    u_tile_buffer.set\[0\].bank\[0\].u_sram.read_data\[34\] 
+    u_tile_buffer.set\[0\].bank\[4\].u_sram.read_data\[36\] 
+    u_tile_buffer.set\[0\].bank\[4\].u_sram.read_data\[42\] 
+    u_tile_buffer.set\[1\].bank\[2\].u_sram.read_data\[39\] 
+    u_tile_buffer.set\[1\].bank\[2\].u_sram.read_data\[40\] 
+    u_tile_buffer.set\[1\].bank\[2\].u_sram.read_data\[41\] 
+    u_tile_buffer.set\[1\].bank\[5\].u_sram.read_data\[27\] 
+    u_tile_buffer.set\[1\].bank\[5\].u_sram.read_data\[38\] u_window.rotated_rows\[106\] 
+    u_window.rotated_rows\[81\] 
 
 Distances and trial mapping
 ---------------------------
@@ -98,7 +124,150 @@ inputs and an inverter). A flip-flop takes the leaf net that its ECO 1 twin is o
 the clock gate of the registers that it joins. Distances are from the ECO 1 cell's centre to the
 farthest spare used. Every cell found a stand-in (run ``eco2_second``):
 
-RUN_TRIAL_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 30 8 24
+
+   * - ECO 1 cell
+     - Master
+     - Spares
+     - um
+     - Clock leaf and gate
+   * - ``u_register_file.bypass$_SDFF_PN0_``
+     - SDFHx1
+     - spare_17_flop
+     - 9.4
+     - ``clknet_1_1__leaf_u_register_file.threshold_clock`` behind ``u_register_file.u_threshold_gate.u_cell``
+   * - ``eco1_bypass_load``
+     - AND2x2
+     - spare_17_and
+     - 9.9
+     - 
+   * - ``eco1_bypass_output``
+     - INVx1
+     - spare_17_inv1
+     - 9.2
+     - 
+   * - ``u_config_sync.cfg_bypass$_DFF_P_``
+     - SDFHx1
+     - spare_18_flop
+     - 13.7
+     - ``clknet_leaf_8_u_config_sync.capture_clock`` behind ``u_config_sync.u_capture_gate.u_cell``
+   * - ``eco1_cfg_bypass_output``
+     - INVx2
+     - spare_17_inv2
+     - 3.6
+     - 
+   * - ``lane[0].u_lane.bypass$_DFF_P_``
+     - SDFHx1
+     - spare_28_flop
+     - 10.7
+     - ``clknet_4_14__leaf_lane[0].u_lane.stage3_clk`` behind ``lane[0].u_lane.u_stage3_gate.u_cell``
+   * - ``eco1_lane0_replace``
+     - AND2x2
+     - spare_28_and
+     - 7.9
+     - 
+   * - ``eco1_lane0_scan``
+     - INVx1
+     - spare_28_inv1
+     - 10.6
+     - 
+   * - ``lane[1].u_lane.bypass$_DFF_P_``
+     - SDFHx1
+     - spare_31_flop
+     - 10.8
+     - ``clknet_4_4__leaf_lane[1].u_lane.stage3_clk`` behind ``lane[1].u_lane.u_stage3_gate.u_cell``
+   * - ``eco1_lane1_replace``
+     - AND2x2
+     - spare_38_and
+     - 12.2
+     - 
+   * - ``eco1_lane1_scan``
+     - INVx1
+     - spare_31_inv1
+     - 12.3
+     - 
+   * - ``lane[2].u_lane.bypass$_DFF_P_``
+     - SDFHx1
+     - spare_23_flop
+     - 10.6
+     - ``clknet_4_15_0_lane[2].u_lane.stage3_clk`` behind ``lane[2].u_lane.u_stage3_gate.u_cell``
+   * - ``eco1_lane2_replace``
+     - AND2x2
+     - spare_24_and
+     - 7.0
+     - 
+   * - ``eco1_lane2_scan``
+     - INVx1
+     - spare_23_inv1
+     - 10.6
+     - 
+   * - ``lane[3].u_lane.bypass$_DFF_P_``
+     - SDFHx1
+     - spare_20_flop
+     - 12.7
+     - ``clknet_4_13__leaf_lane[3].u_lane.stage3_clk`` behind ``lane[3].u_lane.u_stage3_gate.u_cell``
+   * - ``eco1_lane3_replace``
+     - AND2x2
+     - spare_11_and
+     - 9.6
+     - 
+   * - ``eco1_lane3_scan``
+     - INVx1
+     - spare_20_inv1
+     - 14.6
+     - 
+   * - ``eco1_address_high``
+     - OR5x1
+     - spare_15_nor1, spare_15_nor2, spare_15_nand1, spare_15_or
+     - 4.3
+     - 
+   * - ``eco1_address_middle``
+     - OR5x1
+     - spare_05_nor1, spare_05_nor2, spare_05_nand1, spare_05_or
+     - 18.6
+     - 
+   * - ``eco1_address_zero``
+     - NOR3x1
+     - spare_16_or, spare_16_nor1
+     - 20.3
+     - 
+   * - ``eco1_write_n``
+     - INVx1
+     - spare_15_inv1
+     - 4.4
+     - 
+   * - ``eco1_read_accept``
+     - AND4x1
+     - spare_16_nand1, spare_16_nand2, spare_16_nor2
+     - 19.7
+     - 
+   * - ``eco1_read_threshold``
+     - AND5x1
+     - spare_06_nand1, spare_06_nand2, spare_06_nor1, spare_06_and
+     - 26.3
+     - 
+   * - ``eco1_address_low_zero``
+     - NOR3x1
+     - spare_06_or, spare_06_nor2
+     - 24.7
+     - 
+   * - ``eco1_read_identifier``
+     - AND3x1
+     - spare_25_nand1, spare_25_inv1, spare_25_nor1
+     - 29.2
+     - 
+   * - ``eco1_read_bit8``
+     - AO21x1
+     - spare_15_aoi22, spare_15_inv2
+     - 3.3
+     - 
+   * - ``eco1_read_bit0``
+     - OR2x2
+     - spare_25_or
+     - 27.9
+     - 
 
 The read path cells stand 20 to 29 um from their stand-ins, because the nearest clusters' NAND2 and
 NOR2 are used up by the first decoder cells.
@@ -106,7 +275,9 @@ NOR2 are used up by the first decoder cells.
 Slack and checks
 ----------------
 
-RUN_SLACK
+In run ``eco2_second`` sign-off gave +6.495 ps of setup slack at SS and +4.761 ps of hold slack
+(``runs/signoff.csv``). The slack of release 1.1's worst endpoints before and after ECO 2
+(``make eco2-slack``) comes from the release run.
 
 The floorplan check counts 6,120 scan flip-flops on 16 chains (381 to 398) and 50 spare flip-flops
 off them, as in release 1.1. On a copy of the ECO 2 database in which ``spare_00_flop`` is renamed
@@ -117,7 +288,8 @@ SLVT share is 7.5% (3,744 of 50,205 logic instances), and every cell is on the a
 Times
 -----
 
-RUN_TIMES
+In run ``eco2_second`` on eleven threads, detailed routing of the ECO took 22 min 21 s and the
+fill, final report and GDS 8 min 11 s. The time of each stage of the release run is in its record.
 
 Open points
 -----------

@@ -147,3 +147,44 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - release 1.1, the layout of ``eco1_first``
+   * - ``pair_first``
+     - timing-model pair from the ``release_1.1`` database, read back
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - inputs matched only without the driver, which hides up to 15.7 ps at SS
+   * - ``pair_second``
+     - the pair with the sign-off driver on the data inputs, read back, faulty copies
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - every check within 8.7 ps optimistic and 9.6 ps pessimistic at SS
+   * - ``eco2_first``
+     - ECO 2 on the ``release_1.1`` database, clusters at their grid points, quick sign-off
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 705 cells added, 0 moved, 152 neighbours moved by the router
+   * - ``eco2_second``
+     - ECO 2 with clusters in the emptiest window, GDS, whole sign-off of ``lamu_isp_eco2`` with
+       ``--record``, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - 705 cells added, 0 moved, 113 neighbours moved by the router
+   * - ``ci_order``
+     - ``.ci/run`` on clean clones before and after the CI targets were reordered
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 33 min 5 s before, 26 min 28 s after (``runs/ci.rst``)

@@ -281,51 +281,55 @@ Timing model pair
 -----------------
 
 The single model of a corner cannot serve both a late and an early analysis. ``write_timing_model``
-sets the derates aside, so its check arcs lack the block's on-chip variation, and it writes each output's
-clock-to-output from the slowest path alone, so a hold check at the receiver is optimistic. Release
-1.2 therefore hands over a pair of models for each corner, written by ``eco/views/timing_pair.tcl`` from
-the block's own timing and read back by ``eco/views/check_timing_pair.tcl`` (run ``pair_first``).
+sets the derates aside, so its check arcs lack the block's on-chip variation, and it writes each
+output's clock-to-output from the slowest path alone, so a hold check at the receiver is optimistic.
+Release 1.2 therefore hands over a late and an early model for each corner, written by
+``eco/views/timing_pair.tcl`` from the block's own timing and read back by
+``eco/views/check_timing_pair.tcl``. ``make eco2-pair`` runs both on the ECO 2 views, and ``make -f
+eco/views.mk pair-check-cases PAIR_RESULTS=... PAIR_VIEWS=...`` on any routed database with its views.
 
-Run ``pair_first`` wrote the pair from the release 1.1 routed database (run ``release_1.1``) and the
-views that that run built from it, one corner to a session, three sessions at a time on one thread
-each::
-
-    make -f eco/views.mk pair-check-cases PAIR_RESULTS=.../results/asap7/lamu_isp/eco1 PAIR_VIEWS=...
-
-Each writer session read the corner's libraries, the routed database, the corner's SPEF and the
-``func`` constraints without ``set_driving_cell``, with the port budgets taken out and each port timed
-from the clock pin with no external delay. Check arcs were read from the port slack with the block's
-5% derates and the 10% SRAM derate in force, clock-to-output arcs from the port arrival with every
-derate set to 1.0, at seven loads::
+Each writer session loads one corner's libraries, the routed database, the corner's SPEF and the
+``func`` constraints, with the port budgets taken out and each port timed from the clock pin with no
+external delay. Check arcs are read from the port slack with the block's 5% derates and the 10% SRAM
+derate in force. The sign-off driver (``BUFx4_ASAP7_75t_L``) stays on the data inputs, because the
+transition it gives the pin slows the block's first cells, and its own delay at the pin is taken off
+each check arc, since the SoC's driver brings it again. The clock ports have no driver, which would
+otherwise go into every arc. Clock-to-output arcs are read from the port arrival with every derate
+set to 1.0, at seven loads, and each table's index carries the pin's own capacitance, which OpenSTA
+adds to the load outside. Both models of a corner carry every group of the release 1.1 model::
 
     timing pair: wrote .../lamu_isp_SS_late.lib, 206 setup, 204 hold and 276 clock-to-output groups
     timing pair: wrote .../lamu_isp_SS_early.lib, 206 setup, 204 hold and 276 clock-to-output groups
 
-Both models of every corner carry the same groups as the release 1.1 model. A load set after the
-parasitics is timed with the old load until the SPEF is read again, so the writer reads the SPEF once
-for each load. A writer session took about 5 minutes, and the whole of ``pair-check-cases`` took
-9 min 37 s.
-
-The first pair had the output tables indexed by the load outside the block. OpenSTA adds the pin's own
-capacitance (the block's wire to the pin, 8.9 fF on ``scan_out[8]``) to the load, so the SoC looked up
-every output at a larger load, and the read-back found the outputs up to 26.8 ps pessimistic for setup
-and 24.2 ps optimistic for hold at SS::
-
-    pair read-back: SS, most optimistic +24.22 ps at scan_out[8] hold (rise), most pessimistic -26.79 ps at scan_out[8] setup (rise)
-
-Each output table now carries the pin's capacitance in its index, and the pair was written again.
-
-Read-back
-~~~~~~~~~
-
-For each corner, one session read the routed netlist, the corner's SPEF and the same constraints as the
-writer with their port budgets, and recorded every port's setup and hold slack for each edge. A second
-session read the kit, the abstract and the pair, the late model with ``-max`` first and the early
-model with ``-min``, linked a top that puts every port of the netlist on a top port of the same name,
-and timed every port with the same constraints and propagated clocks. The pair's slack is moved by the
-block's reference register arrival as for the single model, and the reset pins lose their
+For each corner, one read-back session reads the routed netlist, the corner's SPEF and the same
+constraints with their port budgets, and records every port's setup and hold slack for each edge. A
+second session reads the kit, the abstract and the pair, the late model with ``-max`` and the early
+model with ``-min``, links a top that puts every port of the netlist on a top port of the same name,
+and times every port with the same constraints and propagated clocks. The pair's slack is moved by
+the block's reference register arrival, as for the single model, and the reset pins lose their
 synchronizer's clock arrival under the reset-pin rule. The difference is the pair's slack less the
-block's, positive where the pair is optimistic.
+block's, positive where the pair is optimistic. The check fails if a port has fewer timed checks
+through the pair than in the block, if the two models' groups or the kit's corner differ, or if any
+difference exceeds the margin of its corner either way (10 ps at SS, TT and FF, set in
+``check_timing_pair.tcl``).
+
+Runs
+~~~~
+
+Run ``pair_first`` wrote the pair from the release 1.1 database of run ``release_1.1`` with no driver
+on any input. Its first output tables were indexed by the load outside the block, and the outputs
+read up to 26.8 ps pessimistic for setup and 24.2 ps optimistic for hold at SS
+(``scan_out[8]``, 8.9 fF of its own), which the pin capacitance in the index removed. Its inputs then
+matched the block to 0.01 ps, but only because both sides of the read-back left out the driver. A
+separate session set the sign-off driver's transition at every input and moved the input slack by up
+to 15.7 ps for setup and 14.0 ps for hold at SS (``reg_wdata[7]``, 26 ps transition), 10.1 and 9.1 ps
+at TT and 6.8 and 6.1 ps at FF, more than the margin at SS and TT.
+
+Run ``pair_second`` kept the driver on the data inputs in both the writer and the read-back, on the
+same database. The remaining difference at an input is the driver's delay into the pin: the block
+drives the routed net, while the SoC drives the model's pin capacitance as one lumped load, which
+is slower by up to 9.6 ps at SS (``reg_wdata``, whose nets are the longest). This makes the pair
+pessimistic for setup and optimistic for hold by that much.
 
 .. list-table::
    :header-rows: 1
@@ -335,41 +339,32 @@ block's, positive where the pair is optimistic.
      - SS
      - TT
      - FF
-   * - ports timed
-     - 480
-     - 480
-     - 480
-   * - checks in the block and through the pair (one for each edge)
-     - 1,916 and 1,916
-     - 1,916 and 1,916
-     - 1,916 and 1,916
+   * - ports timed, checks in the block and through the pair
+     - 480, 1,916 and 1,916
+     - 480, 1,916 and 1,916
+     - 480, 1,916 and 1,916
    * - single model, most optimistic (run ``release_1.1``)
      - +38.9 (``scan_out[10]`` hold)
      - +26.9 (``reg_addr[6]`` setup)
      - +20.4 (``reg_addr[6]`` setup)
-   * - pair, most optimistic
-     - +0.62 (``scan_out[1]`` setup)
-     - +0.24 (``scan_out[0]`` setup)
-     - +0.18 (``scan_out[1]`` setup)
-   * - pair, most pessimistic
-     - -0.50 (``scan_out[1]`` hold)
-     - -0.18 (``scan_out[0]`` hold)
-     - -0.14 (``scan_out[1]`` hold)
+   * - pair, most optimistic (run ``pair_second``)
+     - +8.69 (``reg_wdata[7]`` hold)
+     - +5.99 (``reg_wdata[7]`` hold)
+     - +4.25 (``reg_wdata[7]`` hold)
+   * - pair, most pessimistic (run ``pair_second``)
+     - -9.61 (``reg_wdata[7]`` setup)
+     - -6.62 (``reg_wdata[7]`` setup)
+     - -4.70 (``reg_wdata[7]`` setup)
    * - margin held by the read-back, either way
      - 10
      - 10
      - 10
-   * - sign-off driver's transition at the pin, setup and hold (not in the arcs)
-     - -15.7 and +14.0 (``reg_wdata[7]``)
-     - -10.1 and +9.1 (``reg_wdata[7]``)
-     - -6.8 and +6.1 (``reg_wdata[7]``)
 
-The single model's figures are the differences of the read-back of ``flow/views/check_timing_model.tcl``
-in run ``release_1.1``, on the same database, before that check takes out the terms that the single
-model cannot carry. They leave out the reset pins, whose latency-free bound reads the synchronizer's
-arrival as slack with either form of model. The input checks through the pair equal the block's
-to 0.01 ps, and the outputs differ by the interpolation of the tables between their columns, most
-where the pin's own capacitance is large (scan outputs). Each group's worst difference at SS:
+
+The single model's figures are the differences of the read-back of
+``flow/views/check_timing_model.tcl`` in run ``release_1.1``, before that check takes out the terms
+that the single model cannot carry, and leave out the reset pins. Each group's worst difference at SS
+in run ``pair_second``:
 
 .. list-table::
    :header-rows: 1
@@ -381,8 +376,8 @@ where the pin's own capacitance is large (scan outputs). Each group's worst diff
      - Hold, most optimistic and pessimistic (ps)
    * - AXI in
      - 552
-     - +0.00, -0.00
-     - +0.00, -0.00
+     - -1.09, -6.74
+     - +6.10, +0.98
    * - AXI out
      - 904
      - +0.08, -0.03
@@ -393,20 +388,20 @@ where the pin's own capacitance is large (scan outputs). Each group's worst diff
      - +0.01, -0.00
    * - register in
      - 192
-     - +0.00, -0.00
-     - +0.00, -0.00
+     - -1.28, -9.61
+     - +8.69, +1.16
    * - register out
      - 132
      - +0.10, -0.01
      - +0.03, -0.09
    * - resets
      - 4
-     - +0.00, -0.00
+     - -3.29, -4.54
      - not timed
    * - scan in
      - 64
-     - +0.00, -0.00
-     - +0.00, -0.00
+     - -1.06, -4.42
+     - +4.00, +0.96
    * - scan out
      - 64
      - +0.62, -0.06
@@ -416,7 +411,8 @@ Faulty pairs
 ~~~~~~~~~~~~
 
 ``pair-check-cases`` writes a faulty copy of one model at a time with ``tests/cases/pair_faults.tcl``
-and passes only if the read-back at SS stops with the message that names the fault.
+and passes only if the read-back at SS stops with the message that names the fault (run
+``pair_second``).
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +425,13 @@ and passes only if the read-back at SS stops with the message that names the fau
    * - clock to ``irq`` in the early model derated by 0.95, so that the SoC derates it twice
      - ``irq hold (rise): block 162.46, pair 368.14, -19.80 ps pessimistic``
    * - ``m_axi_arready`` setup in the late model as the release 1.1 model has it, without derates
-     - ``m_axi_arready setup (rise): block 56.43, pair 355.56, +31.82 ps optimistic``
+     - ``m_axi_arready setup (rise): block 51.05, pair 353.87, +35.52 ps optimistic``
 
 Not checked
 ~~~~~~~~~~~
 
-The read-back times every output at the constraints' 10 fF, so the tables are compared at one load
-only. The check arcs are single values measured with an ideal transition at the pin, and the read-back
-reads both sides without the input driving cell, so it does not see the transition that the SoC's
-driver gives the pin. A separate session on the block at each corner set the transition of the sign-off
-driver (``BUFx4_ASAP7_75t_L``) at every input, without its delay, and the input slack moved by up to
-15.7 ps for setup and 14.0 ps for hold at SS (``reg_wdata[7]``, 26 ps transition), 10.1 and 9.1 ps at
-TT and 6.8 and 6.1 ps at FF. The pair's check arcs are optimistic for setup and pessimistic for hold by
-that much at such a pin, which the 10 ps margin does not cover at SS and TT. Check arcs indexed by the
-transition at the pin, with the read-back run with the driving cell on both sides, would take it in. The ``scan_en`` arcs were not compared, because the ``func``
-constraints give ``scan_en`` no input delay. The pair was written from the release 1.1 database, not
-from the ECO 2 database that release 1.2 hands over. Figures rest on the SRAMs' typical-only views and
-are estimates.
+The check arcs hold for a driver like the sign-off ``BUFx4_ASAP7_75t_L``. A weaker driver gives a
+slower transition at the pin, which the single-valued arcs do not follow. The read-back times every
+output at the constraints' 10 fF, so the tables are compared at one load only. The ``scan_en`` arcs
+were not compared, because the ``func`` constraints give ``scan_en`` no input delay. The models carry
+no power. Figures rest on the SRAMs' typical-only views and are estimates.

@@ -8,79 +8,91 @@ replacement can be turned off for a frame. Software programs it over a
 register port on its own clock. The block is one flat level, `lamu_isp`, on ASAP7 with the
 yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 14 SRAM macros.
 
-![Routed layout of release 1.1](runs/eco1.png)
+![Routed layout of release 1.2](runs/eco2.png)
 
-The picture shows the routed design of release 1.1 (run `release_1.1`), flip-flops coloured by
+The picture shows the routed design of release 1.2 (run `eco2_second`), flip-flops coloured by
 unit: tile-buffer banks in two rows of three pairs with their channels, the halo cache under the
 read-port pins, the write-back buffer on the east side and the keep-out (red) at the north-east
-corner. The pink squares mark the 27 cells of ECO 1. Release 1.0 (`runs/routed.png`) is the same
-layout without them.
+corner. The pink squares mark the 705 spare cells of ECO 2 in their 50 clusters. Release 1.1
+(`runs/eco1.png`) is the same layout without them, and release 1.0 (`runs/routed.png`) is that
+layout without the 27 cells of ECO 1.
 
 ## Status
 
-Two releases are signed off.
+Releases 1.0 and 1.1 are signed off, each by a run of its make target with the release bars on a
+clean clone of its commit, with `build/` empty, on eleven threads (`SIGNOFF_FLAGS=--release
+FLOW_CORES=11 SIGNOFF_CORES=11`). The release run of 1.2 has not finished yet.
 
-- Release 1.0 is commit `a937171` (tag `v1.0`), revision 0x0100. `make signoff
-  SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
-  `build/` empty, took the frozen RTL through synthesis, floorplan, placement, clock tree, routing,
-  the ECO stage, fill and GDS, built the hand-off views and read each back, and ran the whole
-  `signoff` run with the release bars and the own checks in 141 minutes (run `release_1.0`,
-  `runs/release_1_0.rst`). It ended **SIGNOFF PASS** with 29 checks passed.
-- Release 1.1 is commit `ebcf6af` (tag `v1.1`), revision 0x0101: release 1.0 with ECO 1, which adds
+- Release 1.0 is commit `a937171`, revision 0x0100. `make signoff` took the frozen RTL
+  through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill and GDS, built
+  the hand-off views and read each back, and ran the whole `signoff` run and the own checks in 141
+  minutes (run `release_1.0`, `runs/release_1_0.rst`). It ended **SIGNOFF PASS** with 29 checks
+  passed.
+- Release 1.1 is commit `ebcf6af`, revision 0x0101: release 1.0 with ECO 1, which adds
   BYPASS (THRESHOLD bit 8) to turn the pixel replacement off for a frame. The ECO is a script on the
   release 1.0 routed database (`eco/eco1.tcl`) that adds 6 scan flip-flops and 21 gates in free
-  sites, moves no cell and routes only the 70 changed nets. `make signoff-eco1
-  SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` on a clean clone of that commit, with
-  `build/` empty, rebuilt the release 1.0 database, ran the ECO, fill and GDS, built the views of the
-  ECO database and read each back, and ran the whole `signoff` run of `lamu_isp_eco1` with the
-  release bars and the own checks in one piece in 201 minutes (run `release_1.1`,
-  `runs/release_1_1.rst`). It ended **SIGNOFF PASS** with 30 checks passed, frozen and record among
-  them, and every own check passed. The release 1.0 database that it rebuilt gives the layout dump
-  of run `release_1.0`, and `make signoff` for release 1.0 in the same checkout then ended **SIGNOFF
-  PASS** again with 29 checks passed.
+  sites, moves no cell and routes only the 70 changed nets. `make signoff-eco1` ran in one piece in
+  201 minutes (run `release_1.1`, `runs/release_1_1.rst`) and ended **SIGNOFF PASS** for
+  `lamu_isp_eco1` with 30 checks passed.
+- Release 1.2 is to be commit `56390c8`, revision 0x0101: release 1.1 with ECO 2, which
+  adds 705 spare cells in 50 clusters for a later metal-only change (`eco/eco2.tcl`), and with a late
+  and an early timing model for each corner. ECO 2 places the spares in free sites of the release
+  1.1 routed database, moves no cell and routes only the 50 tie nets. Its release run of `make
+  signoff-eco2` (run `release_1.2`) is in progress. Until it ends, the release 1.2 column gives the
+  figures of run `eco2_second`, whose `signoff run --record` on the ECO 2 database ended **SIGNOFF
+  PASS** for `lamu_isp_eco2` with 30 checks passed; figures that run did not record are marked
+  pending.
 
 `signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
 are estimates.
 
-| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) |
-| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
-| slew, capacitance and fanout | Liberty's | met in both modes | met in both modes |
-| tile time | 600 cycles | 543 cycles | 543 cycles |
-| latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word |
-| SLVT share | 25% of instances | 6.3% | 6.3% |
-| cells outside the approved list | none | none (synthesized, post-tree, routed) | none (patched synthesis, ECO database) |
-| size | about 50,000 instances | 47,475 synthesized, 49,617 placed | 47,851 in the patched synthesis, 49,644 placed (27 added) |
-| die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline |
-| keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF |
-| routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
-| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass, with DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 (the default) |
-| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) |
-| scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift |
-| hand-off views | read back as the SoC reads them | pass | pass |
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `eco2_second`) |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | pending |
+| slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes |
+| tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles |
+| latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word | 10, asserted on every word |
+| SLVT share | 25% of instances | 6.3% | 6.3% | 7.5% |
+| cells outside the approved list | none | none (synthesized, post-tree, routed) | none (patched synthesis, ECO database) | none (ECO 2 database) |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 placed | 47,851 in the patched synthesis, 49,644 placed (27 added) | 50,349 placed (705 spares added) |
+| die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline | the same outline |
+| keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF | met, the same LEF |
+| routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) | no marker, 163 nets re-routed (50 tie nets) |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | pending |
+| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass; DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 |
+| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed | 0 cells moved, 705 added of 705 allowed, 163 nets re-routed of 180 allowed |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) | pending |
+| hand-made faults of the bypass | each caught | | | 5 of 5 caught by the bypass run |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) | pending |
+| scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift | 381 to 398 flip-flops, all shift, 50 spare flip-flops off the chains |
+| hand-off views | read back as the SoC reads them | pass | pass | pass, with the model pair within 10 ps (run `pair_second`) of the block |
 
 The IR-drop and power figures count the SRAM power about twice (see below). `runs/signoff.csv`
-holds the figures of `lamu_isp` from a whole run with `--record` on the closure build and those of
-`lamu_isp_eco1` from one on the ECO database of run `eco1_first`, and each release run's figures
-lie within the record check's 2% of them. What changes for the SoC between the releases, the
-integration figures, the port arcs and the orientation rules are in *Lamu-ISP Integration Notes*.
-`runs/eco1.rst` gives the ECO's cells, nets, chains and slack, and `runs/views.rst` the read-back of
-the views.
+holds the figures of `lamu_isp` from a whole run with `--record` on the closure build, those of
+`lamu_isp_eco1` from one on the ECO database of run `eco1_first`, and those of `lamu_isp_eco2` from
+one on the ECO 2 database of run `eco2_second`. Each release run's figures lie within the record
+check's 2% of them. What changes for the SoC between the releases, the integration figures, the port
+arcs and the orientation rules are in *Lamu-ISP Integration Notes*. `runs/eco1.rst` and
+`runs/eco2.rst` give each ECO's cells, nets, chains and slack, and `runs/views.rst` the read-back of
+the views and of the model pair.
 
 ### Known weaknesses
 
-- The Liberty models are optimistic: their input setup and hold arcs carry no on-chip variation
-  derate, and each output's single clock-to-output arc is the slowest, so output hold at the
-  receiver is optimistic. The read-back measures up to 39 ps at SS, and the integration notes ask
-  the SoC for 40 ps of margin at SS (`runs/views.rst`). The reset pins' arcs suit only a bound that
-  counts clock latency. The models' `scan_en` arcs and their power were not compared with the
-  block.
+- The single Liberty models of releases 1.0 and 1.1 are optimistic: their input setup and hold arcs
+  carry no on-chip variation derate, and each output's single clock-to-output arc is the slowest,
+  so output hold at the receiver is optimistic. The read-back measures up to 39 ps at SS, and the
+  integration notes ask the SoC for 40 ps of margin at SS (`runs/views.rst`). The model pair of
+  release 1.2 replaces them, with 10 ps of margin at every corner.
+- The pair's check arcs are single values for a pin driven like the sign-off `BUFx4_ASAP7_75t_L`.
+  A weaker SoC driver gives a slower transition, which they do not follow (up to 15.7 ps of setup
+  at SS between no transition and the sign-off driver's). The SoC's driver sees the pin as one
+  lumped capacitance, so the pair is up to 9.6 ps pessimistic for setup and 8.7 ps optimistic for
+  hold at the `reg_wdata` pins, whose block nets are the longest (run `pair_second`). The read-back
+  compares the output tables at 10 fF only, and the models' `scan_en` arcs and their power were not
+  compared with the block. The reset pins' arcs suit only a bound that counts clock latency.
 - The IR-drop and power figures count the SRAM power about twice: the sign-off limits' assumed 3
   and 6 mW per macro are added to the 3.0 mW that each macro's Liberty view gives (*Lamu-ISP
   Specification*, section Power grid and IR drop). The drop therefore errs high.
@@ -94,9 +106,9 @@ the views.
   In both, inverting one bit of the read-error spacing counter changes the spacing but still keeps
   each toggle level for more than a `reg_clk` period.
 - No mutant of the release 1.1 draw touches the bypass logic, so the mutant figure does not measure
-  the new bench runs. Five hand-made mutants of the patched RTL (gate removed, reset value 1, lanes
-  fed the live register, read bit 8 missing, writes not held in the capture wait) were each caught
-  by the new runs, in a scratch copy that is not kept.
+  the bypass runs. Five hand-made mutants of the patched RTL (gate removed, reset value 1, lanes fed
+  the live register, read bit 8 missing, writes not held in the capture wait) are `[[fault]]`
+  entries of `lamu_isp_eco1` and `lamu_isp_eco2` (`eco/faults/`), and the bypass run catches each.
 - The bench's capture-wait check of BYPASS rests on the delayed `reg_ack` alone, because a write
   that escaped the hold would still land before the capture. BYPASS is not exercised with a
   one-cycle reset pulse, with another THRESHOLD than 0x20, or on a frame other than the 72 x 40
@@ -110,11 +122,19 @@ the views.
 - The release 1.0 ECO stage routes only the changed nets first, and in runs `closure` and
   `release_1.0` that stopped on a pin without an access point (DRT-1231) on a register that the
   round had not touched. That flow then runs the stage again with every net routed, and the cause
-  was not found (`runs/eco_incremental.rst`). ECO 1 did not meet DRT-1231. Its retry, which routes
-  the net at such a pin as well and never every net, has not been exercised.
-- ECO 1 moved 15 untouched neighbours besides its 70 changed nets, each listed in `runs/eco1.rst`.
-  Holding every other wire in place was not tried. The ECO stage has no repair step: it stops if
-  any ECO endpoint misses timing, and none did.
+  was not found (`runs/eco_incremental.rst`).
+- ECO 1 moved 15 untouched neighbours besides its 70 changed nets, and ECO 2 moved 113 besides its
+  50 tie nets, each listed in `runs/eco1.rst` and `runs/eco2.rst`. The router moves them while it
+  repairs spacing at the new cells' pins. Holding every other wire in place was not tried. Neither
+  ECO stage has a repair step: ECO 1 stops if any ECO endpoint misses timing, and none did. Neither
+  ECO met DRT-1231, so their retry, which routes the net at such a pin as well and never every net,
+  has not been exercised.
+- The spare clusters stand in the emptiest window within 5 um of their grid points, which cut the
+  moved neighbours from 152 to 113 but left 2,579 cells farther than 15 um from a cluster (99th
+  percentile 18.7 um, worst 25.8 um by the halo cache, run `eco2_second`). The trial mapping rebuilt
+  every ECO 1 cell from spares, the read decode 20 to 29 um from its stand-ins.
+- CI takes about 26 minutes, against the 20 that the requirements aim at. Global placement (751 s)
+  and synthesis (321 s) of the frozen release 1.0 flow take most of it (`runs/ci.rst`).
 - ECO 1 adds short paths from the register port's address and control inputs to `reg_rdata`, so
   some register-port input arcs of the release 1.1 models differ from release 1.0 by up to 98 ps at
   SS. The worst of each group moves by at most 10 ps (*Lamu-ISP Integration Notes*, section Release
@@ -166,6 +186,12 @@ the placed database.
 | `make eco1-route`, `make eco1-final` | ECO 1 on the release 1.0 routed database, then fill, final report and GDS |
 | `make signoff-eco1` | release 1.1: the release 1.0 database, ECO 1, its views and their read-back, the whole `signoff` run of `lamu_isp_eco1` and the own checks, failing unless both pass |
 | `make record-eco1` | a whole `signoff` run of `lamu_isp_eco1` that renews its rows of `runs/signoff.csv` |
+| `make eco2-route`, `make eco2-final` | ECO 2 on the release 1.1 routed database, then fill, final report and GDS |
+| `make eco2-pair` | the late and early model of each corner from the ECO 2 database, their read-back and faulty copies |
+| `make eco2-spares`, `make eco2-rerouted` | distance from every cell to its nearest cluster and the trial mapping of ECO 1's cells; the nets whose wires differ from release 1.1 |
+| `make signoff-eco2` | release 1.2: the release 1.0 and 1.1 databases, ECO 2, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco2` and the own checks, failing unless both pass |
+| `make record-eco2` | a whole `signoff` run of `lamu_isp_eco2` that renews its rows of `runs/signoff.csv` |
+| `make eco2-slack` | slack of release 1.1's worst endpoints in the `signoff` runs of both releases, once both have run |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
 
@@ -173,29 +199,32 @@ the placed database.
 
 `make views` builds every view of release 1.0 from the routed database into `build/views`, after the
 flow if needed, and `make views-check` reads each back as the SoC reads it. `make eco1-views` and
-`make eco1-views-check` do the same for release 1.1 from the ECO database into `build/eco1/views`.
-Nothing built is committed.
+`make eco1-views-check` do the same for release 1.1 from the ECO database into `build/eco1/views`,
+and `make eco2-views`, `make eco2-views-check` and `make eco2-pair` for release 1.2 into
+`build/eco2/views`. Nothing built is committed.
 
 | File | View |
 |---|---|
 | `lamu_isp.gds` | routed layout (the SRAM cells are empty, as the kit installs no layout for them) |
 | `lamu_isp.lef` | abstract: outline, pins, obstructions, keep-out open on M1-M4 |
-| `lamu_isp_SS.lib`, `_TT.lib`, `_FF.lib` | timing models at 0.63 V 100 C, 0.7 V 25 C and 0.77 V 0 C |
+| `lamu_isp_SS.lib`, `_TT.lib`, `_FF.lib` | timing models at 0.63 V 100 C, 0.7 V 25 C and 0.77 V 0 C (releases 1.0 and 1.1) |
+| `lamu_isp_SS_late.lib`, `lamu_isp_SS_early.lib`, and those of TT and FF | from release 1.2, the late and early model of each corner, read as the SoC's maximum and minimum library |
+| `spare_cells.txt` | from release 1.2, the name, cell, place and cluster of every spare cell |
 | `lamu_isp.v` | routed netlist with scan, without tap, fill and decap cells |
 | `lamu_isp_SS.spef`, `_TT.spef`, `_FF.spef` | extracted parasitics |
 | `lamu_isp_func_<corner>.sdc`, `lamu_isp_shift_<corner>.sdc` | constraints of each mode, resolved at each corner |
 | `pin_order.cfg` | pin order of each edge |
 | `cell_list.tcl`, `cells/` | the cell-list script and the approved, do-not-use, removed and physical lists it built |
 
-*Lamu-ISP Integration Notes* give the rules for placing the two instances and the margins that the
-timing models need.
+*Lamu-ISP Integration Notes* give the rules for placing the two instances, how to read the model
+pair, and the margins that each release's timing models need.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of release 1.0, one module per file, frozen |
-| `eco/` | ECO 1: the RTL and testbench patches, the patched copy's design description and synthesis settings, the ECO script and its make targets |
+| `eco/` | ECO 1: the RTL and testbench patches, the patched copy's design description and synthesis settings, the ECO script and its make targets; ECO 2: the spare script, the model-pair scripts (`eco/views/`) and their make targets; `eco/faults/`: hand-made mutants of the bypass logic |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
