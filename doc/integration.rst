@@ -40,7 +40,7 @@ Release 1.2 is release 1.1 with ECO 2, which adds 705 spare cells in 50 clusters
 Specification*, section Spare cells), and with a late and an early timing model for each corner. The
 function and the ID (0x4C4D0101) are those of release 1.1. ECO 2 is made on the routed database of
 release 1.1, which keeps every cell, pin and the clock tree. For the SoC the changes are these (run
-eco2_second against run release_1.1):
+release_1.2 against run release_1.1):
 
 - The GDS, netlist and SPEF carry the spares, their 50 tie cells and tie nets, and 113
   re-routed nets of release 1.1. Every spare output is open and every spare input is tied low, so
@@ -440,7 +440,7 @@ capacitance on the pin, the block's own wire included. The SoC times the block w
 clocks.
 
 Every port was timed through each pair against the block's own derated timing at the same corner
-(run pair_second, ``runs/views.rst``). Every port that the block times had the same setup and hold
+(run release_1.2, ``runs/views.rst``). Every port that the block times had the same setup and hold
 checks through the pair, and every check lay within +8.7 and -9.6 ps at SS, +6.0 and -6.6 ps at TT and +4.3 and -4.7 ps at FF. The SoC therefore times its
 paths to and from a release 1.2 block with 10 ps of extra uncertainty at SS, TT and FF, for setup and
 hold alike. The reset-pin rule below holds for the pair too.

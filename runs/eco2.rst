@@ -275,9 +275,50 @@ NOR2 are used up by the first decoder cells.
 Slack and checks
 ----------------
 
-In run ``eco2_second`` sign-off gave +6.495 ps of setup slack at SS and +4.761 ps of hold slack
-(``runs/signoff.csv``). The slack of release 1.1's worst endpoints before and after ECO 2
-(``make eco2-slack``) comes from the release run.
+Sign-off gave +6.495 ps of setup slack at SS and +4.761 ps of hold slack at FF, as for release 1.1,
+in runs ``eco2_second`` and ``release_1.2``. ``make eco2-slack`` takes release 1.1's worst endpoints
+from its ``signoff`` run at SS and FF (the eight worst setup endpoints of each clock group and the
+sixteen worst hold endpoints, 40 at each corner) and times the same endpoints in the ``signoff`` run
+of ECO 2. In the checkout of run ``release_1.2``, where ``make signoff-eco1`` had rebuilt release
+1.1, no slack moved by more than 0.2 ps. The worst of each group, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Corner
+     - Endpoint
+     - Release 1.1
+     - ECO 2
+   * - SS setup
+     - ``u_scheduler.target_tile_address[37]$_DFFE_PP_/D``
+     - +6.5
+     - +6.5
+   * - SS setup
+     - ``u_config_sync.u_core_reset_sync.stage1$_DFF_P_/D``
+     - +552.7
+     - +552.7
+   * - SS setup
+     - ``u_register_file.reg_rdata[4]$_SDFF_PN0_/D``
+     - +1751.1
+     - +1751.1
+   * - SS hold
+     - ``u_tile_buffer.channel[1].data[57]$_DFF_P_/SI``
+     - +18.1
+     - +18.1
+   * - FF setup
+     - ``u_merger.m_axi_wdata[20]$_DFFE_PP_/D``
+     - +251.4
+     - +251.5
+   * - FF hold
+     - ``u_fetcher.write1_data[50]$_DFFE_PP_/SI``
+     - +4.8
+     - +4.8
+
+The largest changes were +0.2 ps of hold at ``u_tile_buffer.channel[1].data[4]`` and -0.1 ps of
+setup at ``lane[2].u_lane.group4_sum[13]`` (SS), and +0.1 ps at seven AXI write-data endpoints and
+one hold endpoint (FF). The spares load no net that these paths use, so the changes can come only
+from the new wires of the 113 moved neighbours and the tie nets.
 
 The floorplan check counts 6,120 scan flip-flops on 16 chains (381 to 398) and 50 spare flip-flops
 off them, as in release 1.1. On a copy of the ECO 2 database in which ``spare_00_flop`` is renamed
@@ -288,8 +329,31 @@ SLVT share is 7.5% (3,744 of 50,205 logic instances), and every cell is on the a
 Times
 -----
 
-In run ``eco2_second`` on eleven threads, detailed routing of the ECO took 22 min 21 s and the
-fill, final report and GDS 8 min 11 s. The time of each stage of the release run is in its record.
+Each stage of ECO 2 in run ``release_1.2`` on eleven threads, from the time stamps of its results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Stage
+     - Time
+   * - ``eco2-route``: clusters, placement, tie-net routing and extraction
+     - 9 min 53 s
+   * - of which detailed routing (five iterations)
+     - 5 min 59 s
+   * - ``eco2-final``: fill, final report and GDS
+     - 6 min 42 s
+   * - ``eco2-views`` and their read-back
+     - 12 min 38 s
+   * - ``eco2-pair``: pair, read-back and faulty copies
+     - 8 min 15 s
+   * - whole ``signoff`` run of ``lamu_isp_eco2``
+     - about 21 min
+   * - own checks, re-routed nets and spare reach
+     - 4 min 9 s
+
+On the machine of run ``eco2_second``, also on eleven threads, detailed routing of the ECO took
+22 min 21 s and the fill, final report and GDS 8 min 11 s.
 
 Open points
 -----------

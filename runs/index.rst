@@ -188,3 +188,12 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - 33 min 5 s before, 26 min 28 s after (``runs/ci.rst``)
+   * - ``release_1.2``
+     - releases 1.0 and 1.1 rebuilt, ECO 2, GDS, views and model pair read back, whole sign-off of
+       ``lamu_isp_eco2`` with the release bars, SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - release 1.2, the layout of ``eco2_second``

@@ -360,6 +360,11 @@ pessimistic for setup and optimistic for hold by that much.
      - 10
      - 10
 
+Run ``release_1.2`` wrote the pair from the ECO 2 database and read it back with the same figures at
+every corner: 480 ports and 1,916 checks each side, and the same most optimistic and most
+pessimistic checks as in the table above. Of the group figures below only the register outputs
+moved, by at most 0.02 ps (setup +0.10 and -0.03 ps, hold +0.01 and -0.09 ps at SS), and the three
+faulty copies failed on the same checks, the ``irq`` figures 0.01 ps apart.
 
 The single model's figures are the differences of the read-back of
 ``flow/views/check_timing_model.tcl`` in run ``release_1.1``, before that check takes out the terms

@@ -10,7 +10,7 @@ yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 
 
 ![Routed layout of release 1.2](runs/eco2.png)
 
-The picture shows the routed design of release 1.2 (run `eco2_second`), flip-flops coloured by
+The picture shows the routed design of release 1.2 (run `release_1.2`), flip-flops coloured by
 unit: tile-buffer banks in two rows of three pairs with their channels, the halo cache under the
 read-port pins, the write-back buffer on the east side and the keep-out (red) at the north-east
 corner. The pink squares mark the 705 spare cells of ECO 2 in their 50 clusters. Release 1.1
@@ -19,9 +19,9 @@ layout without the 27 cells of ECO 1.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off, each by a run of its make target with the release bars on a
-clean clone of its commit, with `build/` empty, on eleven threads (`SIGNOFF_FLAGS=--release
-FLOW_CORES=11 SIGNOFF_CORES=11`). The release run of 1.2 has not finished yet.
+Three releases are signed off, each by a run of its make target with the release bars on a clean
+clone of its commit, with `build/` empty, on eleven threads (`SIGNOFF_FLAGS=--release FLOW_CORES=11
+SIGNOFF_CORES=11`).
 
 - Release 1.0 is commit `a937171`, revision 0x0100. `make signoff` took the frozen RTL
   through synthesis, floorplan, placement, clock tree, routing, the ECO stage, fill and GDS, built
@@ -34,23 +34,24 @@ FLOW_CORES=11 SIGNOFF_CORES=11`). The release run of 1.2 has not finished yet.
   sites, moves no cell and routes only the 70 changed nets. `make signoff-eco1` ran in one piece in
   201 minutes (run `release_1.1`, `runs/release_1_1.rst`) and ended **SIGNOFF PASS** for
   `lamu_isp_eco1` with 30 checks passed.
-- Release 1.2 is to be commit `56390c8`, revision 0x0101: release 1.1 with ECO 2, which
-  adds 705 spare cells in 50 clusters for a later metal-only change (`eco/eco2.tcl`), and with a late
-  and an early timing model for each corner. ECO 2 places the spares in free sites of the release
-  1.1 routed database, moves no cell and routes only the 50 tie nets. Its release run of `make
-  signoff-eco2` (run `release_1.2`) is in progress. Until it ends, the release 1.2 column gives the
-  figures of run `eco2_second`, whose `signoff run --record` on the ECO 2 database ended **SIGNOFF
-  PASS** for `lamu_isp_eco2` with 30 checks passed; figures that run did not record are marked
-  pending.
+- Release 1.2 is commit `56390c8`, revision 0x0101: release 1.1 with ECO 2, which adds 705 spare
+  cells in 50 clusters for a later metal-only change (`eco/eco2.tcl`), and with a late and an early
+  timing model for each corner. ECO 2 places the spares in free sites of the release 1.1 routed
+  database, moves no cell and routes only the 50 tie nets. `make signoff-eco2` rebuilt the release
+  1.0 and 1.1 databases, ran ECO 2, fill and GDS, built the views and the model pair and read each
+  back, and ran the whole `signoff` run of `lamu_isp_eco2` and the own checks in one piece in 144
+  minutes (run `release_1.2`, `runs/release_1_2.rst`). It ended **SIGNOFF PASS** for
+  `lamu_isp_eco2` with 31 checks passed. In the same checkout, `make signoff` and `make
+  signoff-eco1` rebuilt releases 1.0 and 1.1 and ended **SIGNOFF PASS** again.
 
 `signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
 are estimates.
 
-| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `eco2_second`) |
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `release_1.2`) |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps |
-| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | pending |
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
 | slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes |
 | tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles |
 | latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word | 10, asserted on every word |
@@ -60,15 +61,15 @@ are estimates.
 | die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline | the same outline |
 | keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF | met, the same LEF |
 | routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) | no marker, 163 nets re-routed (50 tie nets) |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | pending |
-| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
+| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
 | DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass; DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 |
-| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed | 0 cells moved, 705 added of 705 allowed, 163 nets re-routed of 180 allowed |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) | pending |
-| hand-made faults of the bypass | each caught | | | 5 of 5 caught by the bypass run |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) | pending |
+| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed | 0 cells moved, 705 added of 705 allowed, 163 nets re-routed of 180 allowed (50 tie nets) |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) | 96.7% and 95% (patched RTL) |
+| hand-made faults of the bypass | each caught | | 5 of 5 caught (`make signoff-eco1` in run `release_1.2`) | 5 of 5 caught by the bypass run |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) | 100% and 100% (patched RTL) |
 | scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift | 381 to 398 flip-flops, all shift, 50 spare flip-flops off the chains |
-| hand-off views | read back as the SoC reads them | pass | pass | pass, with the model pair within 10 ps (run `pair_second`) of the block |
+| hand-off views | read back as the SoC reads them | pass | pass | pass, every check through the model pair within 10 ps of the block |
 
 The IR-drop and power figures count the SRAM power about twice (see below). `runs/signoff.csv`
 holds the figures of `lamu_isp` from a whole run with `--record` on the closure build, those of
@@ -101,8 +102,9 @@ the views and of the model pair.
 - Mirrored instances are not supported, because a mirrored pin would fall off the M5 and M7 tracks.
 - Two mutants survive in each release. In release 1.0, removing the DONE sender's wait for a pending
   write error cannot be seen, because the earlier error of such a pair has already set WRITE_ERROR.
-  In release 1.1 the draw differs: sticking the `~m_axi_wvalid` term of the merger's frame end at 0
-  cannot be seen under legal AXI, because a burst's response never comes before its last write beat.
+  In releases 1.1 and 1.2 the draw differs: sticking the `~m_axi_wvalid` term of the merger's frame
+  end at 0 cannot be seen under legal AXI, because a burst's response never comes before its last
+  write beat.
   In both, inverting one bit of the read-error spacing counter changes the spacing but still keeps
   each toggle level for more than a `reg_clk` period.
 - No mutant of the release 1.1 draw touches the bypass logic, so the mutant figure does not measure
@@ -131,8 +133,9 @@ the views and of the model pair.
   has not been exercised.
 - The spare clusters stand in the emptiest window within 5 um of their grid points, which cut the
   moved neighbours from 152 to 113 but left 2,579 cells farther than 15 um from a cluster (99th
-  percentile 18.7 um, worst 25.8 um by the halo cache, run `eco2_second`). The trial mapping rebuilt
-  every ECO 1 cell from spares, the read decode 20 to 29 um from its stand-ins.
+  percentile 18.7 um, worst 25.8 um by the halo cache, runs `eco2_second` and `release_1.2`). The
+  trial mapping rebuilt every ECO 1 cell from spares, the read decode 20 to 29 um from its
+  stand-ins.
 - CI takes about 26 minutes, against the 20 that the requirements aim at. Global placement (751 s)
   and synthesis (321 s) of the frozen release 1.0 flow take most of it (`runs/ci.rst`).
 - ECO 1 adds short paths from the register port's address and control inputs to `reg_rdata`, so
