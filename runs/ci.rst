@@ -62,3 +62,36 @@ stages of the release 1.0 flow, which stays as it was frozen, so they were not c
 ``scan_tie_low`` net with 6,115 sinks, of which the router warns, was not examined as a cause. In
 a run that was stopped early, the ``mutants`` check once failed with ``Text file busy`` under load,
 and it did not recur in the two full measurements.
+
+Run alone
+---------
+
+The two measurements above shared the machine with an ECO 2 run. Run ``ci_alone`` ran ``.ci/run`` on
+a clean clone of commit ``a232468`` with an empty ``HOME`` and nothing else on the machine, the
+machine of run ``release_1.2``. It passed in 1,028 s (17 min 8 s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Target
+     - Start to end (s)
+   * - function (signoff, mutants and coverage)
+     - 5 to 323
+   * - patched bench (``eco1-bench``)
+     - 323 to 384
+   * - synthesis
+     - 11 to 194
+   * - floorplan
+     - 194 to 269
+   * - placement
+     - 269 to 945
+   * - of which global placement
+     - 549
+   * - early sign-off and scan shift
+     - 946 to 1,028
+
+Global placement, whose timing-driven repair runs on one thread, is still more than half of the
+run. The figure depends on the machine and its load, since the release 1.2 run's global placement
+took 381 s on eleven threads of the same machine.
+

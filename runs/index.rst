@@ -197,3 +197,11 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - release 1.2, the layout of ``eco2_second``
+   * - ``ci_alone``
+     - ``.ci/run`` on a clean clone, alone on the machine of run ``release_1.2``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - passed in 17 min 8 s (``runs/ci.rst``)

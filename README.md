@@ -136,8 +136,9 @@ the views and of the model pair.
   percentile 18.7 um, worst 25.8 um by the halo cache, runs `eco2_second` and `release_1.2`). The
   trial mapping rebuilt every ECO 1 cell from spares, the read decode 20 to 29 um from its
   stand-ins.
-- CI takes about 26 minutes, against the 20 that the requirements aim at. Global placement (751 s)
-  and synthesis (321 s) of the frozen release 1.0 flow take most of it (`runs/ci.rst`).
+- CI took 17 min 8 s alone on the machine of run `release_1.2` (run `ci_alone`), but 26 minutes
+  beside an ECO 2 run on an earlier machine. Global placement of the frozen release 1.0 flow is more
+  than half of it, and its timing-driven repair runs on one thread (`runs/ci.rst`).
 - ECO 1 adds short paths from the register port's address and control inputs to `reg_rdata`, so
   some register-port input arcs of the release 1.1 models differ from release 1.0 by up to 98 ps at
   SS. The worst of each group moves by at most 10 ps (*Lamu-ISP Integration Notes*, section Release
