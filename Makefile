@@ -60,7 +60,7 @@ ci: model cases
 	$(MAKE) -j2 ci-flow ci-function SKIP_REPORT_METRICS=1
 
 ci-function:
-	$(MAKE) -j1 function fourstate eco1-bench eco1-fourstate
+	$(MAKE) -j1 function fourstate eco1-bench eco1-fourstate eco3-bench eco3-fourstate
 
 # the checks of the placed design side by side, the two long ones first
 ci-flow:
@@ -161,3 +161,4 @@ record: views
 
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk

@@ -301,3 +301,68 @@ and five cases were found. The run records "ECO 2" and "Hand-off views" give the
        them.
      - the floorplan check on the ECO 2 database, and its failure on a copy with one unchained
        flip-flop of another name (``make eco2-floorplan-case``)
+
+Review of ECO 3
+---------------
+
+Release 1.3 adds CLEAR_ON_START (revision 0x0102) as a metal-only change on the routed database of
+release 1.2, built from its spare cells. The plan was reviewed before the scripts were written. A
+driver that never sets bit 2, the CTRL and ID read decode on ECO 1's nets, a START while busy or in
+the capture wait, a request held one cycle too long and a reset of either domain alone gave the
+specified result, and four cases were found. The ECO 3 runs have not been made yet, so the last
+column names the check or run that is to cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Stripping a changed net and routing it again on M1 to M4 deletes its wiring on M5 to M7. The
+       spare flip-flop's clock joins the ``reg_clk`` leaf of ``irq_enable``, whose vertical runs are
+       on M5 and M7, so the held-layer check fails on the first run, and a leaf routed again on M2
+       to M4 moves the clock of every register on it. The reset and scan-enable nets that the spare
+       loads are at the same risk.
+     - serious
+     - A changed net keeps its release 1.2 wiring. Only each new connection is routed, on M1 to M4,
+       from the nearest wire or pin of its net, and only the branch to a cut pin is removed. The
+       spare's clock is a short branch from the clock pin of ``irq_enable``. The edit list is
+       checked for wires above M4 before the first run.
+     - ``[frozen]`` layers M5 to M9 and V4 to V8 in the ``lamu_isp_eco3`` sign-off, clock skew at
+       the port registers, and the layers of each changed net in the ECO 3 run record
+   * - C2
+     - With the set winning as under W1C, the accepting cycle keeps the previous frame's status.
+       The core toggles done one ``clk`` edge before it lowers busy, so in about 81% of frames the
+       register side sees the done event with busy low in the same ``reg_clk`` cycle. A START
+       written in that cycle is accepted, DONE stays set with BUSY, ``irq`` stays high, and an old
+       error is charged to the new frame.
+     - serious
+     - The clear of an accepted START wins in its cycle, because every event in that cycle belongs
+       to the previous frame. The new D of DONE, READ_ERROR and WRITE_ERROR is the old D AND NOT the
+       clear. A W1C write keeps the rule under which the event wins.
+     - a bench case with the START written in the done cycle, the row in *Lamu-ISP Interface*,
+       section Requests that meet, and the fault ``event_wins``, which the bench must fail
+   * - C3
+     - The floorplan check's scan target leaves out every ``spare_*`` flip-flop, so once the used
+       spare is on chain 15 every run reports 6,121 of 6,120 scan flip-flops on the chains.
+     - moderate
+     - The target leaves out only the spares that the spare list does not mark as used, and checks
+       that those stay off the chains.
+     - the floorplan check on the ECO 3 database, and its failure on a copy with a used spare left
+       off the chain
+   * - C4
+     - With every other net fixed and no allowance, a spare pin whose access is covered by a fixed
+       neighbour stops the route. The first ECO 2 run moved 124 nets with a pin within 1 um of a
+       spare (run record "ECO 2"), and the release 1.0 ECO stage stopped on DRT-1231 in the register file (run
+       record "Closure run"). Raising the held layers does nothing for pin access on M1 and M2.
+     - moderate
+     - Pin access and a trial route of the chosen spares come first, in a scratch session with every
+       other net fixed. A spare with a blocked pin is replaced by the same cell of the next cluster.
+       The list of changed nets is written after that and bounds the re-routed nets with no
+       allowance.
+     - the trial-route log lines and the replacements in the ECO 3 run record, and the re-routed
+       nets equal to the list

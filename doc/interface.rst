@@ -14,8 +14,11 @@ Revisions
 
 The ID register gives the revision. Revision 0x0100 is release 1.0. Revision 0x0101 adds BYPASS,
 bit 8 of THRESHOLD, which turns the pixel replacement off for a frame (section Replacement bypass).
-Everything else seen at the ports is the same in both revisions, and the text below holds for both
-unless it names a revision.
+Revision 0x0102 adds CLEAR_ON_START, bit 2 of CTRL, with which a START clears the status of the
+previous frame (section Clear on start). Everything else seen at the ports is the same in all three
+revisions, and the text below holds for all of them unless it names a revision. Software must
+compare the revision as a number, because 0x0102 clears ID bit 0. It reads at least 0x0101 before
+it relies on BYPASS, and at least 0x0102 before it relies on CLEAR_ON_START.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +33,9 @@ unless it names a revision.
    * - 0x0101
      - 0x4C4D0101
      - THRESHOLD bit 8 (BYPASS) added
+   * - 0x0102
+     - 0x4C4D0102
+     - CTRL bit 2 (CLEAR_ON_START) added
 
 Ports
 =====
@@ -420,7 +426,7 @@ act, reads 0).
      - ID
      - RO
      - per revision
-     - block identifier (0x4C4D) and revision (0x0100 or 0x0101)
+     - block identifier (0x4C4D) and revision (0x0100, 0x0101 or 0x0102)
    * - 0x004
      - CTRL
      - 0
@@ -435,6 +441,14 @@ act, reads 0).
      - RW
      - 0
      - drive ``irq`` from DONE
+   * -
+     -
+     - 2
+     - CLEAR_ON_START
+     - RW
+     - 0
+     - a START written with this bit set clears DONE, READ_ERROR and WRITE_ERROR (revision
+       0x0102, reads 0 and ignores writes in earlier revisions)
    * - 0x008
      - STATUS
      - 0
@@ -539,8 +553,8 @@ act, reads 0).
      - BYPASS
      - RW
      - 0
-     - no pixel replaced in a frame started with it set (revision 0x0101, reads 0 and ignores
-       writes in 0x0100)
+     - no pixel replaced in a frame started with it set (from revision 0x0101, reads 0 and
+       ignores writes in 0x0100)
    * - 0x040 + 8p
      - COEF_LO[p]
      - 7:0
@@ -595,8 +609,8 @@ supported.
 Replacement bypass
 ==================
 
-In revision 0x0101 a frame started with BYPASS set replaces no pixel. Every output pixel is then the
-kernel applied to the unchanged window, with the same rounding and clipping as in a frame that
+From revision 0x0101 a frame started with BYPASS set replaces no pixel. Every output pixel is then
+the kernel applied to the unchanged window, with the same rounding and clipping as in a frame that
 replaces, and T has no effect. A frame started with BYPASS clear gives the output of revision 0x0100
 for the same configuration. Revision 0x0100 ignores the bit and always replaces, so software reads
 ID before it relies on BYPASS.
@@ -623,7 +637,8 @@ START and BUSY
 
 A write to CTRL with bit 0 set is a START. It is accepted when BUSY reads 0 and the core has not
 been seen in reset during the last two ``reg_clk`` cycles. Otherwise it sets
-START_IGNORED and does nothing else. A write to CTRL updates IRQ_ENABLE in either case.
+START_IGNORED and does nothing else. A write to CTRL updates IRQ_ENABLE and CLEAR_ON_START in
+either case.
 
 An accepted START sends a start event to the core and begins the capture wait. The core copies the
 configuration registers into its own registers, raises busy, starts the frame and sends a capture
@@ -653,10 +668,31 @@ later than its DONE.
 ``irq`` is DONE AND IRQ_ENABLE. The register domain holds this level in a flip-flop, which passes a
 two-stage synchronizer into ``clk`` and one more flip-flop that drives ``irq``. ``irq`` follows a
 change of DONE or IRQ_ENABLE one ``reg_clk`` edge and three ``clk`` edges later, or four when the
-change falls close to a ``clk`` edge. Writing 1 to DONE, or 0 to IRQ_ENABLE, lowers ``irq``.
+change falls close to a ``clk`` edge. Writing 1 to DONE, writing 0 to IRQ_ENABLE, or a START that
+clears DONE (section Clear on start) lowers ``irq``.
 
 A STATUS read returns any event of its own cycle. In every W1C bit a set event and a write of 1 in
 the same cycle leave the bit set.
+
+Clear on start
+==============
+
+In revision 0x0102 a START can clear the status that the previous frame left. An accepted START
+whose CTRL write has bit 2 set clears DONE, READ_ERROR and WRITE_ERROR at the ``reg_clk`` edge at
+which it is accepted, so a driver that leaves out the W1C write before each START still reads only
+the new frame's DONE and errors. The clear depends on bit 2 of the START write itself, which is also
+the value that CLEAR_ON_START holds after it. A START written with bit 2 clear leaves the three bits
+as they are, whatever CLEAR_ON_START held before, as in revision 0x0101.
+
+A done or error event in the cycle in which such a START is accepted belongs to the previous frame,
+since the new frame sends no event before the core has seen its START. The clear therefore wins, and
+the event is lost. A W1C write keeps its own rule, under which the event wins.
+
+START_IGNORED is never cleared by a START and keeps the W1C rule alone. An ignored START clears
+nothing, whatever its bit 2, and sets START_IGNORED as before. Every write to CTRL loads
+CLEAR_ON_START from bit 2, whether it starts a frame, is ignored or has bit 0 clear, and a CTRL read
+returns it. With IRQ_ENABLE set and DONE at 1, ``irq`` falls after the clear as after any other
+change of DONE (section DONE, errors and IRQ).
 
 AXI reads
 =========
@@ -706,7 +742,8 @@ A reset of ``clk`` alone:
 
 - abandons the running frame, and no DONE is reported for it,
 - holds ARVALID, AWVALID, WVALID, RREADY and BREADY low while the core is in reset,
-- keeps every register value, including DONE, the error bits and BYPASS,
+- keeps every register value, including DONE, the error bits, IRQ_ENABLE, CLEAR_ON_START and
+  BYPASS,
 - makes BUSY read 0 once the register side sees the reset,
 - releases a pending capture wait and sets START_IGNORED, because the START was not carried out,
 - refuses every START from when the register side sees the reset until two ``reg_clk`` cycles after
@@ -719,8 +756,8 @@ response to a request issued before the reset arrives after it.
 
 A reset of ``reg_clk`` alone:
 
-- returns every register to its reset value, so DONE, the error bits, IRQ_ENABLE and BYPASS are
-  cleared and ``irq`` falls,
+- returns every register to its reset value, so DONE, the error bits, IRQ_ENABLE, CLEAR_ON_START
+  and BYPASS are cleared and ``irq`` falls,
 - keeps ``reg_ack`` low, so an access in progress or held is not acknowledged, and a request still
   high after the reset is served as a new access,
 - lets a frame already started run to its end with the configuration captured at its start,
@@ -778,6 +815,9 @@ Requests that meet
      - the bit stays set
    * - a STATUS read in the cycle of a set event
      - the read shows the bit set
+   * - a done or error event in the cycle in which a START written with CLEAR_ON_START set is
+       accepted
+     - the START clears DONE, READ_ERROR and WRITE_ERROR, and the event is lost
    * - START while BUSY reads 1, a capture wait included
      - ignored, START_IGNORED set
    * - STATUS read right after an accepted START

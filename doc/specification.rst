@@ -18,8 +18,9 @@ l'amélioration d'images sur téléphone portable*, sections 4.3 (Tuile de calcu
 (Algorithmes).
 
 The ports, the register map and the behaviour seen at them are specified in *Lamu-ISP Interface*.
-This specification covers revision 0x0100, which is release 1.0, and revision 0x0101, which adds the
-replacement bypass (section Replacement bypass). A section that names no revision holds for both.
+This specification covers revision 0x0100, which is release 1.0, revision 0x0101, which adds the
+replacement bypass (section Replacement bypass), and revision 0x0102, which adds the clear on start
+(section Clear on start). A section that names no revision holds for all three.
 
 Function
 ========
@@ -134,7 +135,7 @@ p = w(0, 0).
 
 1. S is the sum of the eight same-colour neighbours, at (±2, 0), (0, ±2) and (±2, ±2).
 2. The centre is replaced by (S + 4) >> 3 when 256 × abs(8p - S) > T × S, where T is the 8-bit
-   field of the THRESHOLD register. The reset value T = 32 is the fraction 1/8. In revision 0x0101
+   field of the THRESHOLD register. The reset value T = 32 is the fraction 1/8. From revision 0x0101
    no centre is replaced in a frame started with BYPASS set.
 3. The window, with the centre replaced where step 2 applies, is summed in six groups of equal
    coefficient:
@@ -191,7 +192,7 @@ reset value of 0. It is configuration, so the core captures it at START into ``c
 loads it into its edge-3 register beside the threshold. Frames never share the pipeline, so the bit
 needs no alignment with the pixel stages. The lane clears the result of the replacement test with
 it where ``replace_centre`` is loaded at edge 5. No stage is added, and the latency stays at 10
-cycles. The ID register reads 0x4C4D0101.
+cycles. In revision 0x0101 the ID register reads 0x4C4D0101.
 
 Write-back
 ----------
@@ -241,13 +242,13 @@ The edges are counted from the edge at which a bank captures a read address.
      - column replication, lane windows
    * - 3
      - neighbour sum S, group sums, rounded mean (S + 4) >> 3, phase coefficients and threshold
-       (with BYPASS in revision 0x0101)
+       (with BYPASS from revision 0x0101)
    * - 4
      - products c1 G1 to c5 G5, c0 p and c0 (S + 4) >> 3, T S, each as a carry-save tree with a
        segmented final add
    * - 5
-     - replacement test (cleared by BYPASS in revision 0x0101), products compressed to a carry-save
-       pair
+     - replacement test (cleared by BYPASS from revision 0x0101), products compressed to a
+       carry-save pair
    * - 6
      - centre select, offset and rounding constant, last compression
    * - 7
@@ -769,6 +770,35 @@ A later metal-only change follows these rules:
   the spare's output through an inverter, so that the chain keeps its length parity and the follower
   still receives the value it received before. Its scan enable is ``scan_en`` from the chain's
   neighbour.
+
+Clear on start
+--------------
+
+Revision 0x0102 adds CLEAR_ON_START, bit 2 of CTRL, with which an accepted START clears DONE,
+READ_ERROR and WRITE_ERROR (*Lamu-ISP Interface*, section Clear on start). In the RTL the bit is a
+register beside ``irq_enable``, loaded by the same CTRL write and reset to 0. The clear is
+``start_request`` AND ``reg_wdata[2]``, and each of the three status bits takes its former next state
+AND NOT the clear, so the clear wins over an event in the same cycle. START_IGNORED is not changed.
+The ID register reads 0x4C4D0102.
+
+Release 1.3 is release 1.2 with the bit built after the SoC's tapeout from the spare cells of the
+clusters nearest the register file. Every cell stays in its place, and only the wiring changes:
+
+- The bit is a spare ``SDFHx1`` flip-flop, clocked from the ``reg_clk`` leaf net of
+  ``irq_enable``'s flip-flop. A spare NAND2 and OAI21 select ``reg_wdata[2]`` under the CTRL write
+  enable that loads ``irq_enable`` and the bit's own value otherwise, and a spare AND2 combines the
+  result with the register-side reset at the D pin. The flip-flop has only QN, which is used as the
+  inverted bit.
+- The clear is a spare NAND2 of ``start_request`` and ``reg_wdata[2]``, whose output is low while the
+  clear acts. One spare AND2 for each of DONE, READ_ERROR and WRITE_ERROR takes that output and the
+  status bit's release 1.2 D logic, so the clear wins over an event.
+- The CTRL read of the bit decodes word 1 from ECO 1's read-accept and address nets and
+  ``reg_addr[2]``, ``reg_addr[4]`` and ``reg_addr[5]`` with two spare NAND2 and two spare NOR2. A
+  spare inverter turns QN into the bit, and a spare AOI22 and inverter OR the read term into the D of
+  ``reg_rdata[2]``.
+- For the new ID, ECO 1's OR term into read bit 0 is cut from the ID select and tied to a spare tie
+  net, and a spare OR2 puts ECO 1's ID select into read bit 1.
+- The flip-flop joins chain 15 under the spare rule above, with a spare inverter on the new link.
 
 Budgets
 =======
