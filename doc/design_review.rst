@@ -309,8 +309,8 @@ Release 1.3 adds CLEAR_ON_START (revision 0x0102) as a metal-only change on the 
 release 1.2, built from its spare cells. The plan was reviewed before the scripts were written. A
 driver that never sets bit 2, the CTRL and ID read decode on ECO 1's nets, a START while busy or in
 the capture wait, a request held one cycle too long and a reset of either domain alone gave the
-specified result, and four cases were found. The ECO 3 runs have not been made yet, so the last
-column names the check or run that is to cover each case.
+specified result, and four cases were found. The run record "ECO 3" gives the figures (runs
+eco3_first and eco3_record).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +332,9 @@ column names the check or run that is to cover each case.
        from the nearest wire or pin of its net, and only the branch to a cut pin is removed. The
        spare's clock is a short branch from the clock pin of ``irq_enable``. The edit list is
        checked for wires above M4 before the first run.
-     - ``[frozen]`` layers M5 to M9 and V4 to V8 in the ``lamu_isp_eco3`` sign-off, clock skew at
-       the port registers, and the layers of each changed net in the ECO 3 run record
+     - ``[frozen]`` layers M5 to M9 and V4 to V8 in the ``lamu_isp_eco3`` sign-off, 0 changes on
+       each; port-register skew 31.4 ps, as in release 1.2; the cut removed no wire above M4, and
+       every new wire lies on M1 to M4 (run record "ECO 3")
    * - C2
      - With the set winning as under W1C, the accepting cycle keeps the previous frame's status.
        The core toggles done one ``clk`` edge before it lowers busy, so in about 81% of frames the
@@ -344,16 +345,17 @@ column names the check or run that is to cover each case.
      - The clear of an accepted START wins in its cycle, because every event in that cycle belongs
        to the previous frame. The new D of DONE, READ_ERROR and WRITE_ERROR is the old D AND NOT the
        clear. A W1C write keeps the rule under which the event wins.
-     - a bench case with the START written in the done cycle, the row in *Lamu-ISP Interface*,
-       section Requests that meet, and the fault ``event_wins``, which the bench must fail
+     - the ``clear_on_start`` bench run, whose sweep writes a START in the done cycle, the row in
+       *Lamu-ISP Interface*, section Requests that meet, and the fault ``event_wins``, which that
+       run catches
    * - C3
      - The floorplan check's scan target leaves out every ``spare_*`` flip-flop, so once the used
        spare is on chain 15 every run reports 6,121 of 6,120 scan flip-flops on the chains.
      - moderate
      - The target leaves out only the spares that the spare list does not mark as used, and checks
        that those stay off the chains.
-     - the floorplan check on the ECO 3 database, and its failure on a copy with a used spare left
-       off the chain
+     - the floorplan check of release 1.3 on the ECO 3 database (6,121 flip-flops, 1 used spare),
+       and its failure on a copy with a used spare left off the chains (``make eco3-floorplan-case``)
    * - C4
      - With every other net fixed and no allowance, a spare pin whose access is covered by a fixed
        neighbour stops the route. The first ECO 2 run moved 124 nets with a pin within 1 um of a
@@ -364,5 +366,6 @@ column names the check or run that is to cover each case.
        other net fixed. A spare with a blocked pin is replaced by the same cell of the next cluster.
        The list of changed nets is written after that and bounds the re-routed nets with no
        allowance.
-     - the trial-route log lines and the replacements in the ECO 3 run record, and the re-routed
-       nets equal to the list
+     - the trial route in the ECO 3 run record: no pin without an access point and no spare
+       replaced, two anchors moved on to the net's next pin; 40 nets re-routed, the length of the
+       edit list

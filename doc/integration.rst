@@ -59,6 +59,38 @@ release_1.2 against run release_1.1):
 - Scan chains, their lengths and the SDC files are those of release 1.1. The spare flip-flops are
   on no chain.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with ECO 3, which adds CLEAR_ON_START of revision 0x0102 (*Lamu-ISP
+Interface*, section Clear on start). It is a metal-only change on the routed database of release
+1.2: it uses 17 of the spare cells, and no cell is added, removed, resized or moved. For the SoC the
+changes are these (run eco3_record against run release_1.2):
+
+- ID reads 0x4C4D0102, and CTRL bit 2 is CLEAR_ON_START (RW, reset 0). Software compares the
+  revision as a number, because ID bit 0 is clear in 0x0102.
+- Only the masks of M1, M2, M3 and M4 and of V1, V2 and V3 change. A per-layer comparison of the
+  release 1.2 and 1.3 GDS files finds 7 of 47 layers changed and every base layer, V4 to V8, M5 to
+  M9 and every label unchanged.
+- The LEF and the pin order are the same files as in release 1.2, byte for byte, and the outline,
+  pins, keep-out and orientation rules do not change.
+- The GDS, netlist, SPEF and model pair are new. The spare list marks the 17 spares used (last
+  column ``used``); the other 688 stay ``free``.
+- Scan chain 15 holds 399 flip-flops, one more than in release 1.2, and the other chains are
+  unchanged.
+- In the model pair only register-port arcs change by more than 0.05 ps, besides clock-to-output
+  changes of up to 1.9 ps at ``reg_rdata`` and ``scan_out``. The inputs whose setup arcs grow are
+  ``reg_addr[2]`` to ``reg_addr[15]``, ``reg_req`` and ``reg_we`` by 32 to 44 ps, through the new
+  CTRL read and through ``start_request`` into DONE, READ_ERROR and WRITE_ERROR, and
+  ``reg_wdata[2]`` and ``reg_wdata[3]`` by 47 and 62 ps, through the new bit and the AND2 at
+  WRITE_ERROR's D. ``reg_wdata[0]``, ``reg_wdata[1]`` and ``reg_wdata[5]`` change by 1.5 to 19.5 ps.
+  The worst register-port input setup grows from 558.9 to 598.9 ps at SS (370.4 to 395.0 at TT,
+  264.6 to 284.5 at FF), and the worst register-port hold stays at 88.7 ps at SS.
+- Every port check through the pair lies within 10 ps of the block's own timing at each corner, and
+  so do the output tables at all seven load points and the ``scan_en`` arcs, so the SoC keeps the
+  10 ps margin of release 1.2.
+- Slack, clock, IR and power figures are those of release 1.2.
+
 Clocks and resets
 =================
 
@@ -238,7 +270,8 @@ Hand-off views
      - one timing model for each corner (SS 0.63 V 100 C, FF, typical), each written with only its
        own corner loaded; from release 1.2 also a late and an early model for each corner
    * - spare list
-     - from release 1.2, the name, cell, place and cluster of every spare cell
+     - from release 1.2, the name, cell, place and cluster of every spare cell, and from release 1.3
+       whether it is used
    * - netlist
      - the routed Verilog netlist with scan
    * - SPEF
@@ -444,6 +477,13 @@ Every port was timed through each pair against the block's own derated timing at
 checks through the pair, and every check lay within +8.7 and -9.6 ps at SS, +6.0 and -6.6 ps at TT and +4.3 and -4.7 ps at FF. The SoC therefore times its
 paths to and from a release 1.2 block with 10 ps of extra uncertainty at SS, TT and FF, for setup and
 hold alike. The reset-pin rule below holds for the pair too.
+
+The pair of release 1.3 was read back the same way, with the same figures (run eco3_first). Its
+read-back also compares each output's delay and slew tables at all seven load points (1.44 to
+92.16 fF) with the block, within 0.01 ps at every corner, and the setup and hold arcs of
+``scan_en`` against both clocks, within 6.2 ps at SS, 4.4 ps at TT and 3.2 ps at FF. The ``scan_en``
+arcs are timed with no input delay in the characterization constraints, since shift mode holds the
+pin by case analysis.
 
 Releases 1.0 and 1.1
 --------------------

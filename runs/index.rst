@@ -205,3 +205,29 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - passed in 17 min 8 s (``runs/ci.rst``)
+   * - ``eco3_first``
+     - ECO 3 on the release 1.2 database from 17 spares, five attempts of edit, cut, scratch route
+       and splice (``runs/eco3.rst``)
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, no new rule marker in the region of the edit
+     - 0 cells added or moved, 40 nets re-routed, the edit list; masks M1 to M4 and V1 to V3
+   * - ``eco3_record``
+     - whole sign-off of ``lamu_isp_eco3`` with ``--record`` on the database of ``eco3_first``,
+       SIGNOFF PASS
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - rows of ``lamu_isp_eco3`` in ``runs/signoff.csv``
+   * - ``eco3_signoff``
+     - whole sign-off of ``lamu_isp_eco3`` on the same build, record check included
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - SIGNOFF PASS, 31 passed; 40 nets re-routed, 0 cells added or moved

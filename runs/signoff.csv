@@ -41,3 +41,17 @@ lamu_isp_eco2,setup_slack_ns,0.006495
 lamu_isp_eco2,synth_cells,47851
 lamu_isp_eco2,timed_endpoints,27242
 lamu_isp_eco2,wire_length_um,310123
+lamu_isp_eco3,bench_tile_cycles,543
+lamu_isp_eco3,cell_area_um2,7118.41
+lamu_isp_eco3,core_area_um2,25110.4
+lamu_isp_eco3,die_area_um2,27084
+lamu_isp_eco3,excepted_endpoints,1392
+lamu_isp_eco3,exceptions,18
+lamu_isp_eco3,hold_slack_ns,0.004761
+lamu_isp_eco3,max_delays_ns,0.943
+lamu_isp_eco3,period_ns,0.943
+lamu_isp_eco3,power_mw,109.658
+lamu_isp_eco3,setup_slack_ns,0.006493
+lamu_isp_eco3,synth_cells,47651
+lamu_isp_eco3,timed_endpoints,27246
+lamu_isp_eco3,wire_length_um,310526

@@ -4,8 +4,8 @@ Lamu-ISP is the tiled raw-Bayer denoise and filter engine of a phone camera SoC.
 Bayer frames from DRAM in 64 x 32 tiles over an AXI4 read port, replaces pixels that stand out from
 their eight same-colour neighbours, applies a 5 x 5 kernel with six coefficients per Bayer phase in
 four filter lanes, and writes the result back over an AXI4 write port. From release 1.1 the
-replacement can be turned off for a frame. Software programs it over a
-register port on its own clock. The block is one flat level, `lamu_isp`, on ASAP7 with the
+replacement can be turned off for a frame, and from revision 0x0102 a START can clear the status
+that the last frame left. Software programs it over a register port on its own clock. The block is one flat level, `lamu_isp`, on ASAP7 with the
 yield-approved cell list, at 1.06 GHz (943 ps), with about 47,500 instances and 14 SRAM macros.
 
 ![Routed layout of release 1.2](runs/eco2.png)
@@ -15,7 +15,8 @@ unit: tile-buffer banks in two rows of three pairs with their channels, the halo
 read-port pins, the write-back buffer on the east side and the keep-out (red) at the north-east
 corner. The pink squares mark the 705 spare cells of ECO 2 in their 50 clusters. Release 1.1
 (`runs/eco1.png`) is the same layout without them, and release 1.0 (`runs/routed.png`) is that
-layout without the 27 cells of ECO 1.
+layout without the 27 cells of ECO 1. ECO 3 (`runs/eco3.png`, and `runs/eco3_detail.png` around the
+edit) uses 17 of the spares, outlined, with its new wires in red and the wires it cut in blue.
 
 ## Status
 
@@ -44,41 +45,56 @@ SIGNOFF_CORES=11`).
   `lamu_isp_eco2` with 31 checks passed. In the same checkout, `make signoff` and `make
   signoff-eco1` rebuilt releases 1.0 and 1.1 and ended **SIGNOFF PASS** again.
 
+ECO 3, for release 1.3 (revision 0x0102), is built and signed off on the working build but is not
+yet a release, because its one uninterrupted run from a clean checkout has not been made:
+
+- ECO 3 adds CLEAR_ON_START (CTRL bit 2) as a metal-only change on the release 1.2 routed database,
+  from 17 of its spares: no cell is added, removed, resized or moved, 40 nets change, and only M1 to
+  M4 and V1 to V3 change (`runs/eco3.rst`). On the database of run `eco3_first`, `signoff run
+  --record` ended **SIGNOFF PASS** for `lamu_isp_eco3` with 30 checks passed (run `eco3_record`, which
+  wrote its rows of `runs/signoff.csv`), and a whole run without `--record` ended **SIGNOFF PASS**
+  with 31 checks passed, the record check included (run `eco3_signoff`). The own checks of
+  `make signoff-eco3` passed on the same build, each run by its own target.
+- Not done: `make signoff-eco3` in one piece on a clean checkout with the release bars, and `make
+  signoff-eco2` again in that checkout. Release 1.3 gets its commit and its column from that run.
+
 `signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
 are estimates.
 
-| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `release_1.2`) |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) |
-| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
-| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
-| slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes |
-| tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles |
-| latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word | 10, asserted on every word |
-| SLVT share | 25% of instances | 6.3% | 6.3% | 7.5% |
-| cells outside the approved list | none | none (synthesized, post-tree, routed) | none (patched synthesis, ECO database) | none (ECO 2 database) |
-| size | about 50,000 instances | 47,475 synthesized, 49,617 placed | 47,851 in the patched synthesis, 49,644 placed (27 added) | 50,349 placed (705 spares added) |
-| die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline | the same outline |
-| keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF | met, the same LEF |
-| routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) | no marker, 163 nets re-routed (50 tie nets) |
-| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
-| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
-| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass; DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 |
-| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed | 0 cells moved, 705 added of 705 allowed, 163 nets re-routed of 180 allowed (50 tie nets) |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) | 96.7% and 95% (patched RTL) |
-| hand-made faults of the bypass | each caught | | 5 of 5 caught (`make signoff-eco1` in run `release_1.2`) | 5 of 5 caught by the bypass run |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) | 100% and 100% (patched RTL) |
-| scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift | 381 to 398 flip-flops, all shift, 50 spare flip-flops off the chains |
-| hand-off views | read back as the SoC reads them | pass | pass | pass, every check through the model pair within 10 ps of the block |
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `release_1.2`) | ECO 3 (runs `eco3_record`, `eco3_signoff`) |
+|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) |
+| hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
+| clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
+| slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes | met in both modes |
+| tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles | 543 cycles |
+| latency, tile-buffer read to write-back write | 10 cycles | 10, asserted on every word | 10, asserted on every word | 10, asserted on every word | 10, asserted on every word |
+| SLVT share | 25% of instances | 6.3% | 6.3% | 7.5% | 7.5% |
+| cells outside the approved list | none | none (synthesized, post-tree, routed) | none (patched synthesis, ECO database) | none (ECO 2 database) | none (doubly patched synthesis, ECO 3 database) |
+| size | about 50,000 instances | 47,475 synthesized, 49,617 placed | 47,851 in the patched synthesis, 49,644 placed (27 added) | 50,349 placed (705 spares added) | 50,349 placed (17 spares used, none added) |
+| die area (goal) | 27,085 um2 | 232.74 x 116.37 um (27,084 um2), 53.7% routed outside the keep-out | the same outline | the same outline | the same outline |
+| keep-out, pin edges, macro spacing | 28 x 22 um; AXI north, register port west; 0.072 um | met, LEF read back | met, the same LEF | met, the same LEF | met, the same LEF byte for byte |
+| routing | M2-M7, no marker | no marker | no marker, 85 nets re-routed (70 changed) | no marker, 163 nets re-routed (50 tie nets) | no marker, 40 nets re-routed (the edit list) |
+| static IR drop | 3% per rail | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) | 2.08% (VSS), 1.96% (VDD) |
+| power on the workload | | 109.6 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs | 109.7 mW, 87.0 mW in the SRAMs |
+| DRC, LVS, equivalence, RTL match, crossings, gate-level bench | pass; DRC on 58 of the die's 288 windows of 10 um in each `signoff` run, another draw for each seed | pass, DRC windows of seed 0 (the default) | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 | pass (equivalence with the patched RTL's synthesis), DRC windows of seed 0 | pass (equivalence with the doubly patched RTL's synthesis), DRC windows of seed 0 |
+| frozen (ECO only) | placement, pins, pin order, outline, clock tree | | 0 cells moved, 27 added of 27 allowed, 85 nets re-routed of 90 allowed | 0 cells moved, 705 added of 705 allowed, 163 nets re-routed of 180 allowed (50 tie nets) | base layers, M5 to M9 and V4 to V8 unchanged; 0 cells added, removed, resized or moved; 40 nets re-routed of 40 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | 96.7% and 95% (patched RTL) | 96.7% and 95% (patched RTL) | 96.7% and 95% (doubly patched RTL) |
+| hand-made faults | each caught | | 5 of 5 caught (`make signoff-eco1` in run `release_1.2`) | 5 of 5 caught by the bypass run | 13 of 13 caught (5 of the bypass, 8 of the clear) |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched RTL) | 100% and 100% (patched RTL) | 100% and 100% (doubly patched RTL) |
+| scan | 16 chains, one domain each | 380 to 397 flip-flops, all shift | 381 to 398 flip-flops, all shift | 381 to 398 flip-flops, all shift, 50 spare flip-flops off the chains | 381 to 399 flip-flops, all shift, 1 spare on chain 15, 49 off the chains |
+| hand-off views | read back as the SoC reads them | pass | pass | pass, every check through the model pair within 10 ps of the block | pass, pair within 10 ps, outputs at 7 loads and `scan_en` within 10 ps |
 
 The IR-drop and power figures count the SRAM power about twice (see below). `runs/signoff.csv`
 holds the figures of `lamu_isp` from a whole run with `--record` on the closure build, those of
-`lamu_isp_eco1` from one on the ECO database of run `eco1_first`, and those of `lamu_isp_eco2` from
-one on the ECO 2 database of run `eco2_second`. Each release run's figures lie within the record
+`lamu_isp_eco1` from one on the ECO database of run `eco1_first`, those of `lamu_isp_eco2` from
+one on the ECO 2 database of run `eco2_second`, and those of `lamu_isp_eco3` from one on the ECO 3
+database of run `eco3_first` (run `eco3_record`). Each release run's figures lie within the record
 check's 2% of them. What changes for the SoC between the releases, the integration figures, the port
 arcs and the orientation rules are in *Lamu-ISP Integration Notes*. `runs/eco1.rst` and
-`runs/eco2.rst` give each ECO's cells, nets, chains and slack, and `runs/views.rst` the read-back of
-the views and of the model pair.
+`runs/eco2.rst` give each ECO's cells, nets, chains and slack, `runs/eco3.rst` the edit list, the
+cut, the trial route, slack and masks of ECO 3, and `runs/views.rst` the read-back of the views and
+of the model pair.
 
 ### Known weaknesses
 
@@ -94,6 +110,23 @@ the views and of the model pair.
   hold at the `reg_wdata` pins, whose block nets are the longest (run `pair_second`). The read-back
   compares the output tables at 10 fF only, and the models' `scan_en` arcs and their power were not
   compared with the block. The reset pins' arcs suit only a bound that counts clock latency.
+- ECO 3 is signed off on the working build only. Its stage and views were built incrementally from
+  the release 1.2 database of run `release_1.2`, and `make signoff-eco3` has not run in one piece on
+  a clean checkout, so `make signoff-eco2` has not been repeated in such a checkout either.
+- ECO 3's scratch router holds every other wire as special wiring, and it does not check
+  end-of-line and corner rules against special wiring. The stage finds those markers with the
+  router's own rule check after the splice and keeps them out of the next scratch route: run
+  `eco3_first` needed five attempts, two for blocked anchors and two for keep-outs (`runs/eco3.rst`).
+- The cluster 6 tie net ran over the M2 pin shape of the used flip-flop's D, so the cut split it,
+  and ECO 3 joins the two parts again by one more new connection on M1 to M3. The AND2 at the three
+  status bits stand 14 to 21 um away, because each cluster has one.
+- ECO 3's floorplan check and pair read-back are copies of the release 1.2 scripts with the spare
+  state and the load-point and `scan_en` comparisons added, because the originals are inputs of
+  earlier releases and stay unchanged. The load-point comparison times the block the same way as
+  the pair's writer, so a fault shared by both would not show.
+- The bench finds the done cycle from the ports only. Every START that its sweep placed in the done
+  cycle was accepted, so a START there that is ignored because BUSY still reads 1 was never
+  produced. A reset of either domain between a clearing START and its capture is not exercised.
 - The IR-drop and power figures count the SRAM power about twice: the sign-off limits' assumed 3
   and 6 mW per macro are added to the 3.0 mW that each macro's Liberty view gives (*Lamu-ISP
   Specification*, section Power grid and IR drop). The drop therefore errs high.
@@ -170,7 +203,7 @@ The test command is
 
 It checks the reference model and that the committed cases are its output, runs `signoff` on the
 locked limits, the testbench, mutants and coverage, runs the four-state simulation, runs the lock
-check and the patched copy's testbench of release 1.1 with its four-state simulation, and, beside them,
+check and the patched copies' testbenches of release 1.1 and ECO 3 with their four-state simulations, and, beside them,
 takes the design through synthesis, floorplan and placement, holds the placed design to the cell
 list, SLVT share, floorplan and scan targets, shifts every scan chain, and runs `signoff --early` on
 the placed database.
@@ -196,6 +229,12 @@ the placed database.
 | `make signoff-eco2` | release 1.2: the release 1.0 and 1.1 databases, ECO 2, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco2` and the own checks, failing unless both pass |
 | `make record-eco2` | a whole `signoff` run of `lamu_isp_eco2` that renews its rows of `runs/signoff.csv` |
 | `make eco2-slack` | slack of release 1.1's worst endpoints in the `signoff` runs of both releases, once both have run |
+| `make eco3-bench`, `make eco3-function` | `signoff` on the testbench of the copy patched for releases 1.1 and 1.3, and with mutants and coverage |
+| `make eco3-route`, `make eco3-final` | ECO 3 on the release 1.2 routed database from its spares, then fill, final report and GDS |
+| `make eco3-pair`, `make eco3-compare`, `make eco3-arcs` | the model pair of ECO 3 and its read-back at every load point and at `scan_en`; LEF and pin order against release 1.2 and the masks that change; the pair's arcs that differ from release 1.2 |
+| `make eco3-endpoints`, `make eco3-rerouted` | slack of every ECO endpoint before routing; the nets whose wires differ from release 1.2 |
+| `make signoff-eco3` | release 1.3: the release 1.0 to 1.2 databases, ECO 3, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco3` and the own checks, failing unless both pass |
+| `make record-eco3`, `make eco3-slack` | a whole `signoff` run of `lamu_isp_eco3` that renews its rows of `runs/signoff.csv`; slack of release 1.2's worst endpoints and every ECO endpoint in both runs |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
 
@@ -204,8 +243,9 @@ the placed database.
 `make views` builds every view of release 1.0 from the routed database into `build/views`, after the
 flow if needed, and `make views-check` reads each back as the SoC reads it. `make eco1-views` and
 `make eco1-views-check` do the same for release 1.1 from the ECO database into `build/eco1/views`,
-and `make eco2-views`, `make eco2-views-check` and `make eco2-pair` for release 1.2 into
-`build/eco2/views`. Nothing built is committed.
+`make eco2-views`, `make eco2-views-check` and `make eco2-pair` for release 1.2 into
+`build/eco2/views`, and `make eco3-views`, `make eco3-views-check` and `make eco3-pair` for ECO 3
+into `build/eco3/views`. Nothing built is committed.
 
 | File | View |
 |---|---|
@@ -213,7 +253,7 @@ and `make eco2-views`, `make eco2-views-check` and `make eco2-pair` for release 
 | `lamu_isp.lef` | abstract: outline, pins, obstructions, keep-out open on M1-M4 |
 | `lamu_isp_SS.lib`, `_TT.lib`, `_FF.lib` | timing models at 0.63 V 100 C, 0.7 V 25 C and 0.77 V 0 C (releases 1.0 and 1.1) |
 | `lamu_isp_SS_late.lib`, `lamu_isp_SS_early.lib`, and those of TT and FF | from release 1.2, the late and early model of each corner, read as the SoC's maximum and minimum library |
-| `spare_cells.txt` | from release 1.2, the name, cell, place and cluster of every spare cell |
+| `spare_cells.txt` | from release 1.2, the name, cell, place and cluster of every spare cell, and from ECO 3 whether it is used |
 | `lamu_isp.v` | routed netlist with scan, without tap, fill and decap cells |
 | `lamu_isp_SS.spef`, `_TT.spef`, `_FF.spef` | extracted parasitics |
 | `lamu_isp_func_<corner>.sdc`, `lamu_isp_shift_<corner>.sdc` | constraints of each mode, resolved at each corner |
@@ -228,7 +268,7 @@ pair, and the margins that each release's timing models need.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of release 1.0, one module per file, frozen |
-| `eco/` | ECO 1: the RTL and testbench patches, the patched copy's design description and synthesis settings, the ECO script and its make targets; ECO 2: the spare script, the model-pair scripts (`eco/views/`) and their make targets; `eco/faults/`: hand-made mutants of the bypass logic |
+| `eco/` | ECO 1: the RTL and testbench patches, the patched copy's design description and synthesis settings, the ECO script and its make targets; ECO 2: the spare script, the model-pair scripts (`eco/views/`) and their make targets; `eco/faults/`: hand-made mutants of the bypass logic; `eco/eco3/`: ECO 3's RTL, bench and model patches, its faults, stage scripts, checks and make settings |
 | `sim/` | behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
