@@ -95,3 +95,14 @@ Global placement, whose timing-driven repair runs on one thread, is still more t
 run. The figure depends on the machine and its load, since the release 1.2 run's global placement
 took 381 s on eleven threads of the same machine.
 
+
+With the ECO 3 bench
+--------------------
+
+From ECO 3 the function chain also runs the testbench of the copy patched for releases 1.1 and 1.3
+(12 runs) and its four-state simulation. Run ``ci_eco3`` ran ``.ci/run`` on a clean clone of commit
+``98df4fa`` with an empty ``HOME``, on the same machine with no other run. It passed in 1,052 s
+(17 min 32 s). The function chain ended after 494 s, 136 s of them for ECO 3's bench and four-state
+simulation and the release 1.1 ones, well inside the flow chain, whose placement ended at 978 s
+(global placement 891 s). The new runs therefore add nothing to the time of CI as long as the flow
+chain is the longer one.

@@ -363,8 +363,8 @@ grows from 558.9 to 598.9 ps at SS.
 Times
 -----
 
-Each step of run ``eco3_first`` on seven threads, beside a ``signoff`` run, from the time stamps of
-its logs: the edit took 20 s, the cut 1 s, the scratch session about 3 min (2 min of it detailed
+Each step of run ``eco3_first`` on seven threads, with only short checks beside it, from the time
+stamps of its logs: the edit took 20 s, the cut 1 s, the scratch session about 3 min (2 min of it detailed
 routing of 37 nets, with pin access for the whole design), the splice with its extraction 1.5 min
 and each rule check 30 s. The five attempts took 17 minutes, and fill, final report and GDS another
 6 minutes.
@@ -377,3 +377,8 @@ Open points
 - The rejoin of the cluster 6 tie net is a new connection of a net that gained no pin. It is on the
   edit list, because the tie net is.
 - The AND2 of the three status bits stand 14 to 21 um away, since each cluster has one.
+- The status rule was added to the model patch after runs ``eco3_record`` and ``eco3_signoff``,
+  whose copy held the model with the new ID only. The design check of run ``ci_eco3`` read the new
+  model and passed.
+- The run was made on the working build, from the cached release 1.2 database. The uninterrupted
+  ``make signoff-eco3`` from a clean checkout has not been made.

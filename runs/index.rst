@@ -231,3 +231,11 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - SIGNOFF PASS, 31 passed; 40 nets re-routed, 0 cells added or moved
+   * - ``ci_eco3``
+     - ``.ci/run`` on a clean clone with the ECO 3 bench, alone on the machine
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - passed in 17 min 32 s (``runs/ci.rst``)

@@ -50,11 +50,17 @@ yet a release, because its one uninterrupted run from a clean checkout has not b
 
 - ECO 3 adds CLEAR_ON_START (CTRL bit 2) as a metal-only change on the release 1.2 routed database,
   from 17 of its spares: no cell is added, removed, resized or moved, 40 nets change, and only M1 to
-  M4 and V1 to V3 change (`runs/eco3.rst`). On the database of run `eco3_first`, `signoff run
+  M4 and V1 to V3 change (`runs/eco3.rst`). The stage and its sign-off ran on the scripts of commit
+  `ac19d05`; later commits add the status rule to the model patch and change documents only. On
+  the database of run `eco3_first`, `signoff run
   --record` ended **SIGNOFF PASS** for `lamu_isp_eco3` with 30 checks passed (run `eco3_record`, which
   wrote its rows of `runs/signoff.csv`), and a whole run without `--record` ended **SIGNOFF PASS**
-  with 31 checks passed, the record check included (run `eco3_signoff`). The own checks of
-  `make signoff-eco3` passed on the same build, each run by its own target.
+  with 31 checks passed, the record check included (run `eco3_signoff`). On the same build the own
+  checks of `make signoff-eco3` passed, each run on its own: the views' read-back, the pair's
+  read-back with its faulty copies, the floorplan check and its failing cases, scan shift, the cell
+  list and SLVT share, the re-routed nets and the ECO endpoints. The LEF, pin-order and mask
+  comparison ran by hand with the commands of `make eco3-compare`, and the power-source check of
+  release 1.0, whose input ECO 3 does not change, was not run again.
 - Not done: `make signoff-eco3` in one piece on a clean checkout with the release bars, and `make
   signoff-eco2` again in that checkout. Release 1.3 gets its commit and its column from that run.
 
@@ -169,8 +175,8 @@ of the model pair.
   percentile 18.7 um, worst 25.8 um by the halo cache, runs `eco2_second` and `release_1.2`). The
   trial mapping rebuilt every ECO 1 cell from spares, the read decode 20 to 29 um from its
   stand-ins.
-- CI took 17 min 8 s alone on the machine of run `release_1.2` (run `ci_alone`), but 26 minutes
-  beside an ECO 2 run on an earlier machine. Global placement of the frozen release 1.0 flow is more
+- CI took 17 min 32 s alone on this machine with ECO 3's bench runs (run `ci_eco3`), and 17 min 8 s
+  before them (run `ci_alone`), but 26 minutes beside an ECO 2 run on an earlier machine. Global placement of the frozen release 1.0 flow is more
   than half of it, and its timing-driven repair runs on one thread (`runs/ci.rst`).
 - ECO 1 adds short paths from the register port's address and control inputs to `reg_rdata`, so
   some register-port input arcs of the release 1.1 models differ from release 1.0 by up to 98 ps at
