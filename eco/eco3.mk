@@ -224,9 +224,9 @@ eco3-slack:
 	done; done
 	grep -H '^worst\|^listed' build/eco3/slack/before_*.txt build/eco3/slack/after_*.txt
 
-# register-port arcs of the model pair that differ from release 1.2
+# arcs of the model pair that differ from release 1.2, once both pairs are written
 .PHONY: eco3-arcs
-eco3-arcs: eco3-pair
+eco3-arcs:
 	for corner in SS TT FF; do for side in late early; do \
 	  echo "$$corner $$side"; \
 	  python3 eco/eco3/compare_arcs.py $(ECO2_VIEWS)/lamu_isp_$${corner}_$$side.lib $(ECO3_VIEWS)/lamu_isp_$${corner}_$$side.lib || exit 1; \
