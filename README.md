@@ -51,7 +51,8 @@ yet a release, because its one uninterrupted run from a clean checkout has not b
 - ECO 3 adds CLEAR_ON_START (CTRL bit 2) as a metal-only change on the release 1.2 routed database,
   from 17 of its spares: no cell is added, removed, resized or moved, 40 nets change, and only M1 to
   M4 and V1 to V3 change (`runs/eco3.rst`). The stage and its sign-off ran on the scripts of commit
-  `ac19d05`; later commits add the status rule to the model patch and change documents only. On
+  `ac19d05`; later commits add the status rule to the model patch, drop a make prerequisite that
+  wrote the pair twice, and change documents. On
   the database of run `eco3_first`, `signoff run
   --record` ended **SIGNOFF PASS** for `lamu_isp_eco3` with 30 checks passed (run `eco3_record`, which
   wrote its rows of `runs/signoff.csv`), and a whole run without `--record` ended **SIGNOFF PASS**
