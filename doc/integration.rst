@@ -127,15 +127,18 @@ Both resets are synchronized inside the block. Both clocks must run while either
 the minimum reset lengths are given in *Lamu-ISP Interface*, section Resets. The two instances may
 share clock sources, but each needs its own resets if one camera pipe is to be reset alone.
 
-The resets need no order between them. At power-up both are held low until both clocks run, and
-each is then released on its own. ``rst_n`` must stay low for at least one ``clk`` period and
-``reg_rst_n`` for at least one ``reg_clk`` period. The register side leaves reset at the third
-``reg_clk`` edge after ``reg_rst_n`` rises and the core at the 35th ``clk`` edge after ``rst_n``
-rises, because the core reset is stretched to at least 32 cycles. A START written before the register
-side has seen the core leave reset is refused and sets START_IGNORED. Software therefore writes its
-first START no sooner than 12 ``reg_clk`` cycles after ``rst_n`` rises (*Lamu-ISP Interface*,
-section Reset timing), or repeats a START that set START_IGNORED. Each reset pin is timed only by a bound of one ``clk`` period on its wire to the first
-synchronizer stage, with no hold check, because the pin has no phase relation to either clock.
+The resets need no order between them. At power-up both are held low until both clocks run, and each
+is then released on its own. ``rst_n`` must stay low for at least five ``clk`` periods, because the
+core drives ARVALID, AWVALID and WVALID until its reset takes effect at the fourth ``clk`` edge
+after the fall, or the fifth, and the NoC bridge, reset with ``rst_n``, must not leave reset before
+then. ``reg_rst_n`` must stay low for at least one ``reg_clk`` period. The register side leaves
+reset at the third ``reg_clk`` edge after ``reg_rst_n`` rises and the core at the 35th ``clk`` edge
+after ``rst_n`` rises, because the core reset is stretched to at least 32 cycles. A START written
+before the register side has seen the core leave reset is refused and sets START_IGNORED. Software
+therefore writes its first START no sooner than 12 ``reg_clk`` cycles after ``rst_n`` rises
+(*Lamu-ISP Interface*, section Reset timing), or repeats a START that set START_IGNORED. Each reset
+pin is timed only by a bound of one ``clk`` period on its wire to the first synchronizer stage, with
+no hold check, because the pin has no phase relation to either clock.
 
 NoC bridge
 ==========
@@ -148,15 +151,18 @@ flip-flop with no logic after it. Each input is assumed to be driven as by a ``B
 may see at most 10 fF, so the bridge must stand close enough to keep the wires short.
 
 The bridge port must be reset with ``rst_n``, because the block forgets its outstanding requests in
-a core reset. The outstanding limits and the ID use are given in *Lamu-ISP Interface*, sections
-AXI reads and AXI writes.
+a core reset. It must stay in reset until the core has stopped driving ARVALID, AWVALID and WVALID,
+which the minimum length of ``rst_n`` in section Clocks and resets ensures. The outstanding limits
+and the ID use are given in *Lamu-ISP Interface*, sections AXI reads and AXI writes.
 
 Register port and interrupt
 ===========================
 
 The register port runs on ``reg_clk`` alone, with 2.5 ns of external delay in each direction at
 5 ns. It uses the request and acknowledge handshake given in *Lamu-ISP Interface*, so the register
-fabric needs no knowledge of ``clk``.
+fabric needs no knowledge of ``clk``. A configuration write that follows a START is held until the
+core, on ``clk``, has captured the configuration, so ``clk`` must run from a START until the capture
+wait ends.
 
 ``irq`` is a level in the ``clk`` domain with an output delay of 450 ps. An interrupt controller on
 another clock must synchronize it.

@@ -397,9 +397,9 @@ A request held one cycle too long is served again, which matters for W1C and W1S
      - 0
      - a request still high here is a new access, acknowledged in cycle 3
 
-A configuration write during a capture wait is held (see START and BUSY). Its ``reg_ack`` is then
-delayed until the wait ends, and the write is performed and acknowledged as above. No other access
-is held. Accesses are 32 bits wide.
+A write that a capture wait holds (see START and BUSY) has its ``reg_ack`` delayed until the wait
+ends, and is then performed and acknowledged as above. No other access is held. Accesses are 32
+bits wide.
 
 Registers
 =========
@@ -599,12 +599,12 @@ act, reads 0).
      -
 
 The phase p of a pixel at frame column x and row y is 2 (y mod 2) + (x mod 2), for p from 0 to
-3. The configuration registers are those from 0x010 to 0x05C. Software keeps WIDTH and HEIGHT even
-and at least 8, addresses and strides multiples of 64 bytes, and each stride at least twice the
-width in bytes. The source and destination frames must not overlap in memory. The block reads a
-tile's halo rows after it may have written the tile above, so an overlapping destination would
-feed filtered pixels back into the filter, and the output is then undefined. Other values are not
-supported.
+3. The configuration registers are those listed from 0x010 to 0x05C. Software keeps WIDTH and
+HEIGHT even and at least 8, addresses and strides multiples of 64 bytes, and each stride at least
+twice the width in bytes. The source and destination frames must not overlap in memory. The block
+reads a tile's halo rows after it may have written the tile above, so an overlapping destination
+would feed filtered pixels back into the filter, and the output is then undefined. Other values are
+not supported.
 
 Replacement bypass
 ==================
@@ -642,9 +642,10 @@ either case.
 
 An accepted START sends a start event to the core and begins the capture wait. The core copies the
 configuration registers into its own registers, raises busy, starts the frame and sends a capture
-acknowledge. The register side ends the wait when it sees the acknowledge. Writes to the
-configuration registers are held during the wait, so the core copies the values written before the
-START.
+acknowledge. The register side ends the wait when it sees the acknowledge. The wait ends no later
+than the fifth ``reg_clk`` edge after the one that accepts the START. Writes to every offset from
+0x010 to 0x05C, unlisted ones included, are held during the wait, so the core copies the values
+written before the START.
 
 BUSY is 1 while a capture is pending or the core's busy level, seen through a synchronizer, is 1.
 It reads 1 from the ``reg_clk`` edge at which a START is accepted, so a STATUS read right after
@@ -657,8 +658,10 @@ DONE, errors and IRQ
 
 A frame ends when the last write response of the frame has returned. The core then sends a done
 event, which sets DONE, and lowers busy. DONE reads 1 no later than BUSY reads 0, so a STATUS read
-can show both DONE and BUSY set for a cycle. Software starts the next frame once BUSY reads 0, and
-a START that still finds BUSY at 1 is ignored and flagged.
+can show both DONE and BUSY set for a cycle. DONE reads 1 no later than the eighth ``reg_clk`` edge
+after the frame's last write response, and BUSY reads 0 no later than one ``reg_clk`` cycle after
+DONE. Software starts the next frame once BUSY reads 0, and a START that still finds BUSY at 1 is
+ignored and flagged.
 
 A read or write response other than OKAY (RRESP or BRESP not 0, EXOKAY included) sets READ_ERROR or
 WRITE_ERROR. The data is used as received, and the frame runs to its end and reports DONE as usual.
@@ -721,8 +724,9 @@ specified. Bursts are 64-byte aligned, so none crosses a 4 KB boundary. Rows are
 h = 0 before h = 1, and tiles in raster order.
 
 The AW and W channels are independent. A W beat may come before, with or after its AW, in any order
-that AXI allows, and the W beats follow the AW order. At most 16 write bursts await their response.
-Every request uses ID 0, and BID is not checked. BREADY is high whenever the core is out of reset.
+that AXI allows, and the W beats follow the AW order. At most 16 write bursts await their response,
+counted from AW acceptance to the write response. Every request uses ID 0, and BID is not checked.
+BREADY is high whenever the core is out of reset.
 
 Resets
 ======
@@ -731,12 +735,17 @@ Each reset pin is asynchronous and passes a two-stage synchronizer in its own do
 domain enters reset at the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and leaves it
 at the third after the pin rises, or at the fourth when the pin changes close to an edge. Behind
 its synchronizer the core reset is stretched, so the core stays in reset for at least 32 ``clk``
-cycles however short the pulse on ``rst_n``, and the register side always sees it. The core enters
-reset at the fourth rising edge of ``clk`` after ``rst_n`` falls and leaves it at the 35th after the
-pin rises, or one edge later when the pin changes close to an edge. A pulse on ``rst_n`` shorter
-than one ``clk`` period may be missed, and then has no effect. Both clocks must run during a reset,
-and ``reg_rst_n`` is held low for at least one ``reg_clk`` cycle. No port accepts a transfer while
-the logic behind it is in reset.
+cycles, and the register side always sees it. The core enters reset at the fourth rising edge of
+``clk`` after ``rst_n`` falls and leaves it at the 35th after the pin rises, or one edge later when
+the pin changes close to an edge.
+
+``rst_n`` is also the reset of the AXI interface, so the NoC bridge port is reset with it.
+``rst_n`` must stay low for at least five ``clk`` periods, because the core drives ARVALID, AWVALID
+and WVALID until its reset takes effect at the fourth ``clk`` edge after the fall, or the fifth, and
+the bridge must not leave reset before then. With that length, no response to a request issued
+before the reset arrives after it. Both clocks must run during a reset, and ``reg_rst_n`` is held
+low for at least one ``reg_clk`` cycle. No port accepts a transfer while the logic behind it is in
+reset.
 
 A reset of ``clk`` alone:
 
@@ -751,9 +760,6 @@ A reset of ``clk`` alone:
 - holds ``irq`` low while the core is in reset. Once the reset ends, ``irq`` follows DONE AND
   IRQ_ENABLE again, so an interrupt that was pending before the reset is raised again.
 
-``rst_n`` is also the reset of the AXI interface, so the NoC bridge port is reset with it, and no
-response to a request issued before the reset arrives after it.
-
 A reset of ``reg_clk`` alone:
 
 - returns every register to its reset value, so DONE, the error bits, IRQ_ENABLE, CLEAR_ON_START
@@ -761,7 +767,8 @@ A reset of ``reg_clk`` alone:
 - keeps ``reg_ack`` low, so an access in progress or held is not acknowledged, and a request still
   high after the reset is served as a new access,
 - lets a frame already started run to its end with the configuration captured at its start,
-  BYPASS included. Its end sets DONE if the register side is out of reset by then,
+  BYPASS included. Its end sets DONE if the register side is out of reset by then (an end during
+  the reset is covered in section Requests that meet),
 - sends no start event to the core, however short the pulse, so no frame starts.
 
 In the first cycle after either reset ends, a request on the register port is accepted, and the AXI
@@ -794,8 +801,8 @@ flip-flops, through a two-stage synchronizer. After ``rst_n`` falls, the level f
 first synchronizer stage takes it at the first or second ``reg_clk`` edge, the second stage at the
 third, and the register side acts at the fourth. A configuration write held by the wait is sampled
 again at the fifth edge and acknowledged in the cycle after it. The stretch holds the level low for
-at least 32 ``clk`` cycles (30.2 ns), which contain six ``reg_clk`` edges, so a one-cycle pulse on
-``rst_n`` is seen as surely as a long one.
+at least 32 ``clk`` cycles (30.2 ns), which contain six ``reg_clk`` edges, so the shortest pulse
+allowed on ``rst_n`` is seen as surely as a long one.
 
 After ``rst_n`` rises, the level rises at the 35th ``clk`` edge at the latest, which is 33.0 ns
 later and so before the eighth ``reg_clk`` edge. The first stage takes it by the eighth edge and the
@@ -839,11 +846,12 @@ Requests that meet
        not start it, and BUSY shows which
    * - a frame ends within about two ``reg_clk`` cycles of a ``clk`` reset
      - DONE may or may not be set
-   * - a frame ends while the register side is in reset
-     - DONE is not set
+   * - a frame ends, or an error response arrives, while the register side is in reset
+     - the bit is not set, but one that comes less than eight ``reg_clk`` cycles before the register
+       side leaves reset may be set after it
    * - ``reg_req`` still high in the cycle after ``reg_ack``
      - a new access, served again in full
-   * - a ``clk`` reset pulse of one cycle
+   * - a ``clk`` reset pulse of the shortest length allowed
      - the core is reset for at least 32 cycles, and the register side sees it
    * - source and destination frames that overlap
      - not supported, the output is undefined

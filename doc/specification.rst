@@ -284,7 +284,8 @@ The rest of the engine keeps up with the window generator:
   bursts in flight, and up to 32 are allowed.
 - The write-back buffer port is busy for 512 of the 544 cycles.
 - The write port carries 256 beats a tile, 0.47 beats per cycle. With 16 bursts awaiting their
-  response, it runs at that rate with write responses up to 136 cycles late.
+  response, it runs at that rate with write responses up to 132 cycles after the burst's last W
+  beat.
 
 The workload run prints ``FIGURE tile_cycles N``, the mean interval between the last write
 responses of consecutive full tiles, over at least eight full tiles. Its DRAM model returns one read
@@ -369,10 +370,10 @@ Every flip-flop is rising-edge and has no asynchronous reset. Each domain has an
 pin, ``rst_n`` for ``clk`` and ``reg_rst_n`` for ``reg_clk``. The pin is asynchronous and passes a
 two-stage synchronizer in its own domain, and every flip-flop that needs a reset takes the
 synchronized reset synchronously. The core reset is stretched behind its synchronizer to at least
-32 ``clk`` cycles (about six ``reg_clk`` cycles), so that the register side sees every core reset,
-however short the pulse on ``rst_n``. Wide data registers (pixel pipelines, payloads) have no reset.
-``rst_n`` is also the reset of the AXI interface. What a reset of either domain alone does is given
-in *Lamu-ISP Interface*, section Resets.
+32 ``clk`` cycles (about six ``reg_clk`` cycles), so that the register side sees every core reset.
+Wide data registers (pixel pipelines, payloads) have no reset. ``rst_n`` is also the reset of the
+AXI interface. What a reset of either domain alone does, and how long each reset pin must stay low,
+is given in *Lamu-ISP Interface*, section Resets.
 
 Clock gating
 ------------
