@@ -299,6 +299,11 @@ carry the setup and hold of ``scan_en`` and of the scan ports. They are written 
 constraints without the input driving cell, so each arc's delay starts at the port, and the SoC
 times its own driver up to the pin.
 
+From release 1.2 sign-off also reads ``flow/constraints/lamu_isp_crossing_order.sdc`` in both modes.
+It bounds six crossings inside the block to 400 ps (*Lamu-ISP Specification*, section Control) and
+does not change the ports' timing. The SDC views leave it out, so an SoC that times the block flat
+must read it after them.
+
 The SoC's own logic around the block, the NoC bridge included, must use
 the same approved cell list. ``flow/cell_list.tcl`` builds it from the installed ASAP7 Liberty
 files into ``approved_cells.txt``, ``dont_use_cells.txt``, ``removed_cells.txt`` and

@@ -225,6 +225,13 @@ flip-flop through such a synchronizer. Each domain's reset is carried into the o
 such a level, which leads the toggles it disturbs, so a reset of one side creates no false event on
 the other. The interrupt state lives in the register domain.
 
+The register side relies on the order of six crossings from the core, which launches them one
+``clk`` cycle apart. The core reset level falls before the toggles return to 0, busy rises before
+the capture acknowledge toggles, the error events come before the done event, and busy falls after
+it. Each of the six paths into its first synchronizer stage is bound to 400 ps without the clock
+latencies, against 943 ps for the other crossings, so that any two keep their order once the clock
+skew is counted.
+
 Pipeline and latency
 ====================
 

@@ -82,7 +82,7 @@ eco2-spares: eco2-final
 signoff-eco2: eco2-views-check eco2-pair eco1-synth eco1-source
 	mkdir -p build/signoff
 	-bash -o pipefail -c 'signoff run $(ECO2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/lamu_isp_eco2.log'
-	$(MAKE) --no-print-directory eco2-checks eco2-rerouted eco2-spares
+	$(MAKE) --no-print-directory eco2-checks eco2-rerouted eco2-spares crossing-order crossing-order-case
 	tail -n 1 build/signoff/lamu_isp_eco2.log | grep '^SIGNOFF PASS'
 
 # renews the lamu_isp_eco2 rows of runs/signoff.csv
@@ -122,3 +122,27 @@ eco2-slack:
 	  if grep -q '^listed .* missing' build/eco2/slack/after_$$corner.txt; then exit 1; fi; \
 	done
 	grep -h '^worst\|^listed' build/eco2/slack/*.txt
+
+# the six ordered crossings against their 400 ps bound, in each mode and corner of a sign-off run
+ORDER_RUN ?= build/signoff/lamu_isp_eco2
+.PHONY: crossing-order crossing-order-case
+crossing-order:
+	mkdir -p build/eco2/order
+	test -d $(ORDER_RUN)/timing/func && test -d $(ORDER_RUN)/timing/shift
+	for timing in $(ORDER_RUN)/timing/*/*; do \
+	  test -d $$timing || continue; \
+	  mode=$$(basename $$(dirname $$timing)); corner=$$(basename $$timing); \
+	  ORDER_RUN=$(ORDER_RUN) ORDER_MODE=$$mode ORDER_CORNER=$$corner \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/crossing_order.tcl \
+	    > build/eco2/order/$${mode}_$$corner.txt 2>&1 || { cat build/eco2/order/$${mode}_$$corner.txt; exit 1; }; \
+	done
+	grep -h '^pass\|^FAIL' build/eco2/order/*.txt
+
+# the same check fails once the bound is taken out of the resolved constraints
+crossing-order-case:
+	mkdir -p build/eco2/order_case
+	python3 tests/cases/crossing_order_unbound.py $(ORDER_RUN)/timing/func/SS/effective.sdc build/eco2/order_case/unbound.sdc
+	if ORDER_RUN=$(ORDER_RUN) ORDER_MODE=func ORDER_CORNER=SS ORDER_SDC=build/eco2/order_case/unbound.sdc \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/crossing_order.tcl > build/eco2/order_case/unbound.log 2>&1; \
+	  then echo "unbound case: the crossing-order check passed"; exit 1; fi
+	test $$(grep -c '^FAIL .*not timed against the 400.0 ps bound' build/eco2/order_case/unbound.log) -eq 6
