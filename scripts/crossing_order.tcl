@@ -52,7 +52,7 @@ foreach name {
   set arrival ""
   set required ""
   set slack ""
-  regexp {Startpoint: (\S+) \(.*clocked by (\S+)\)} $report -> start launch
+  regexp {Startpoint: (\S+)\s+\([^)]*clocked by (\S+)\)} $report -> start launch
   regexp {(-?[0-9.]+)\s+max_delay} $report -> limit
   regexp {(-?[0-9.]+)\s+data arrival time} $report -> arrival
   regexp {(-?[0-9.]+)\s+data required time} $report -> required
