@@ -239,3 +239,21 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - not run
      - not run
      - passed in 17 min 32 s (``runs/ci.rst``)
+   * - ``order_record``
+     - ``signoff --only timing --record`` of ``lamu_isp_eco2`` with the crossing-order bound, on the
+       release 1.2 database rebuilt from an empty build
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - not run
+     - not run
+     - timing rows of ``lamu_isp_eco2``; the six ordered crossings meet 400 ps, worst +9.7 at SS
+       (``runs/crossing_order.rst``)
+   * - ``order_signoff``
+     - ``make signoff-eco2`` with the release bars on that database, crossing-order bound included
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - SIGNOFF PASS, 31 passed; every own check passed, the six ordered crossings meet 400 ps

@@ -44,6 +44,18 @@ SIGNOFF_CORES=11`).
   minutes (run `release_1.2`, `runs/release_1_2.rst`). It ended **SIGNOFF PASS** for
   `lamu_isp_eco2` with 31 checks passed. In the same checkout, `make signoff` and `make
   signoff-eco1` rebuilt releases 1.0 and 1.1 and ended **SIGNOFF PASS** again.
+- Release 1.2 is signed off again at commit `6dba337` with the 400 ps bound on the six
+  crossings whose order the register side relies on (*Lamu-ISP Specification*, section Control).
+  `lamu_isp_eco2` reads the bound from `flow/constraints/lamu_isp_crossing_order.sdc`, which the
+  flow does not read, so the layout is release 1.2's. The database was rebuilt in one piece from an
+  empty `build/` on a clean clone of `f8352d0`, whose flow inputs are the same, and its layout dump
+  equals run `release_1.2`'s. In that checkout, moved to the commit above, `make signoff-eco2
+  SIGNOFF_FLAGS=--release FLOW_CORES=11 SIGNOFF_CORES=11` built the views and the model pair, read
+  each back, and ran the whole `signoff` run and the own checks. It ended **SIGNOFF PASS** for
+  `lamu_isp_eco2` with 31 checks passed (run `order_signoff`, `runs/crossing_order.rst`).
+  The six paths meet the bound at SS, TT and FF in both modes, the worst by 9.7 ps at SS (the core
+  reset level, 349.4 ps), and `make crossing-order-case` shows the check failing on all six once
+  the bound is taken out.
 
 ECO 3, for release 1.3 (revision 0x0102), is built and signed off on the working build but is not
 yet a release, because its one uninterrupted run from a clean checkout has not been made:
@@ -64,14 +76,17 @@ yet a release, because its one uninterrupted run from a clean checkout has not b
   release 1.0, whose input ECO 3 does not change, was not run again.
 - Not done: `make signoff-eco3` in one piece on a clean checkout with the release bars, and `make
   signoff-eco2` again in that checkout. Release 1.3 gets its commit and its column from that run.
+- `lamu_isp_eco3` does not read the crossing-order bound, and its rows of `runs/signoff.csv` come
+  from before the bound.
 
 `signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
 are estimates.
 
-| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (run `release_1.2`) | ECO 3 (runs `eco3_record`, `eco3_signoff`) |
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (runs `release_1.2`, `order_signoff`) | ECO 3 (runs `eco3_record`, `eco3_signoff`) |
 |---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) |
 | hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
+| ordered crossings into the register side | 400 ps without clock latencies (*Lamu-ISP Specification*, section Control) | not bound | not bound | +9.7 ps at SS, +105.3 ps at TT, +159.9 ps at FF, both modes | not bound |
 | clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
 | slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes | met in both modes |
 | tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles | 543 cycles |
@@ -95,7 +110,8 @@ are estimates.
 The IR-drop and power figures count the SRAM power about twice (see below). `runs/signoff.csv`
 holds the figures of `lamu_isp` from a whole run with `--record` on the closure build, those of
 `lamu_isp_eco1` from one on the ECO database of run `eco1_first`, those of `lamu_isp_eco2` from
-one on the ECO 2 database of run `eco2_second`, and those of `lamu_isp_eco3` from one on the ECO 3
+one on the ECO 2 database of run `eco2_second` with the timing rows renewed with the crossing-order
+bound (run `order_record`), and those of `lamu_isp_eco3` from one on the ECO 3
 database of run `eco3_first` (run `eco3_record`). Each release run's figures lie within the record
 check's 2% of them. What changes for the SoC between the releases, the integration figures, the port
 arcs and the orientation rules are in *Lamu-ISP Integration Notes*. `runs/eco1.rst` and
@@ -105,6 +121,16 @@ of the model pair.
 
 ### Known weaknesses
 
+- The core reset level meets its 400 ps crossing bound by only 9.7 ps at SS, because it taps the
+  buffered reset net of the whole core (run `order_record`). ECO 3's configuration and the SDC views
+  of release 1.2 leave the bound out, so an SoC that times the block flat must read
+  `flow/constraints/lamu_isp_crossing_order.sdc` after the views (*Lamu-ISP Integration Notes*).
+- The bench's core-reset pulse lasts one `clk` period, shorter than the five that *Lamu-ISP
+  Interface*, section Resets, now requires, and its AXI slave stays in reset through the modelled
+  synchronizer and stretch. The hazard of a bridge that leaves reset with `rst_n` is therefore not
+  exercised. The bounds on DONE, BUSY and the capture wait, the holding of writes to unlisted
+  configuration offsets and the 132-cycle write-response figure are stated in the documents but not
+  asserted by the bench.
 - The single Liberty models of releases 1.0 and 1.1 are optimistic: their input setup and hold arcs
   carry no on-chip variation derate, and each output's single clock-to-output arc is the slowest,
   so output hold at the receiver is optimistic. The read-back measures up to 39 ps at SS, and the
@@ -236,6 +262,7 @@ the placed database.
 | `make signoff-eco2` | release 1.2: the release 1.0 and 1.1 databases, ECO 2, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco2` and the own checks, failing unless both pass |
 | `make record-eco2` | a whole `signoff` run of `lamu_isp_eco2` that renews its rows of `runs/signoff.csv` |
 | `make eco2-slack` | slack of release 1.1's worst endpoints in the `signoff` runs of both releases, once both have run |
+| `make crossing-order`, `make crossing-order-case` | the six ordered crossings against their 400 ps bound at every mode and corner of the `lamu_isp_eco2` sign-off run; the same check on constraints without the bound, which must fail |
 | `make eco3-bench`, `make eco3-function` | `signoff` on the testbench of the copy patched for releases 1.1 and 1.3, and with mutants and coverage |
 | `make eco3-route`, `make eco3-final` | ECO 3 on the release 1.2 routed database from its spares, then fill, final report and GDS |
 | `make eco3-pair`, `make eco3-compare`, `make eco3-arcs` | the model pair of ECO 3 and its read-back at every load point and at `scan_en`; LEF and pin order against release 1.2 and the masks that change; the pair's arcs that differ from release 1.2 |
