@@ -665,8 +665,10 @@ ignored and flagged.
 
 A read or write response other than OKAY (RRESP or BRESP not 0, EXOKAY included) sets READ_ERROR or
 WRITE_ERROR. The data is used as received, and the frame runs to its end and reports DONE as usual.
-Error responses close together are merged into one event, and every error of a frame is visible no
-later than its DONE.
+Error responses are passed to the register side at most once every 16 ``clk`` cycles, so responses
+less than 16 cycles apart may set their bit once or twice, and a bit cleared while the frame runs can
+be set again by a response that came before the clear. Every error of a frame is visible no later
+than its DONE.
 
 ``irq`` is DONE AND IRQ_ENABLE. The register domain holds this level in a flip-flop, which passes a
 two-stage synchronizer into ``clk`` and one more flip-flop that drives ``irq``. ``irq`` follows a
