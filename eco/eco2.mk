@@ -123,26 +123,28 @@ eco2-slack:
 	done
 	grep -h '^worst\|^listed' build/eco2/slack/*.txt
 
-# the six ordered crossings against their 400 ps bound, in each mode and corner of a sign-off run
+# the six ordered crossings against their 400 ps bound, in each mode and corner of a sign-off run:
+# lamu_isp_eco2's unless ORDER_RUN and ORDER_OUT name another
 ORDER_RUN ?= build/signoff/lamu_isp_eco2
+ORDER_OUT ?= build/eco2/order
 .PHONY: crossing-order crossing-order-case
 crossing-order:
-	mkdir -p build/eco2/order
+	mkdir -p $(ORDER_OUT)
 	test -d $(ORDER_RUN)/timing/func && test -d $(ORDER_RUN)/timing/shift
 	for timing in $(ORDER_RUN)/timing/*/*; do \
 	  test -d $$timing || continue; \
 	  mode=$$(basename $$(dirname $$timing)); corner=$$(basename $$timing); \
 	  ORDER_RUN=$(ORDER_RUN) ORDER_MODE=$$mode ORDER_CORNER=$$corner \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/crossing_order.tcl \
-	    > build/eco2/order/$${mode}_$$corner.txt 2>&1 || { cat build/eco2/order/$${mode}_$$corner.txt; exit 1; }; \
+	    > $(ORDER_OUT)/$${mode}_$$corner.txt 2>&1 || { cat $(ORDER_OUT)/$${mode}_$$corner.txt; exit 1; }; \
 	done
-	grep -h '^pass\|^FAIL' build/eco2/order/*.txt
+	grep -h '^pass\|^FAIL' $(ORDER_OUT)/*.txt
 
 # the same check fails once the bound is taken out of the resolved constraints
 crossing-order-case:
-	mkdir -p build/eco2/order_case
-	python3 tests/cases/crossing_order_unbound.py $(ORDER_RUN)/timing/func/SS/effective.sdc build/eco2/order_case/unbound.sdc
-	if ORDER_RUN=$(ORDER_RUN) ORDER_MODE=func ORDER_CORNER=SS ORDER_SDC=build/eco2/order_case/unbound.sdc \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/crossing_order.tcl > build/eco2/order_case/unbound.log 2>&1; \
+	mkdir -p $(ORDER_OUT)_case
+	python3 tests/cases/crossing_order_unbound.py $(ORDER_RUN)/timing/func/SS/effective.sdc $(ORDER_OUT)_case/unbound.sdc
+	if ORDER_RUN=$(ORDER_RUN) ORDER_MODE=func ORDER_CORNER=SS ORDER_SDC=$(ORDER_OUT)_case/unbound.sdc \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/crossing_order.tcl > $(ORDER_OUT)_case/unbound.log 2>&1; \
 	  then echo "unbound case: the crossing-order check passed"; exit 1; fi
-	test $$(grep -c '^FAIL .*not timed against the 400.0 ps bound' build/eco2/order_case/unbound.log) -eq 6
+	test $$(grep -c '^FAIL .*not timed against the 400.0 ps bound' $(ORDER_OUT)_case/unbound.log) -eq 6

@@ -248,12 +248,14 @@ eco3-checks: eco3-final eco3-synth eco3-source
 	$(MAKE) --no-print-directory eco3-fourstate power-sources
 
 # The whole of release 1.3 from a clean checkout: releases 1.0 to 1.2, ECO 3, its views, the model
-# pair and their read-back, the whole signoff run and the own checks, which run whatever the
-# verdict. make fails unless both pass.
+# pair and their read-back, the whole signoff run and the own checks, the crossing-order check and
+# its failing case on this run among them, which run whatever the verdict. make fails unless both
+# pass.
 signoff-eco3: eco3-views-check eco3-pair eco3-compare eco3-synth eco3-source
 	mkdir -p build/signoff
 	-bash -o pipefail -c 'signoff run $(ECO3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/lamu_isp_eco3.log'
 	$(MAKE) --no-print-directory eco3-checks eco3-rerouted eco3-endpoints eco3-arcs
+	$(MAKE) --no-print-directory ORDER_RUN=build/signoff/lamu_isp_eco3 ORDER_OUT=build/eco3/order crossing-order crossing-order-case
 	tail -n 1 build/signoff/lamu_isp_eco3.log | grep '^SIGNOFF PASS'
 
 # renews the lamu_isp_eco3 rows of runs/signoff.csv

@@ -41,11 +41,11 @@ max = 40
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/lamu_isp_func.sdc"]
+sdc = ["flow/constraints/lamu_isp_func.sdc", "flow/constraints/lamu_isp_crossing_order.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/lamu_isp_shift.sdc"]
+sdc = ["flow/constraints/lamu_isp_shift.sdc", "flow/constraints/lamu_isp_crossing_order.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
