@@ -45,10 +45,10 @@ lamu_isp_eco3,bench_tile_cycles,543
 lamu_isp_eco3,cell_area_um2,7118.41
 lamu_isp_eco3,core_area_um2,25110.4
 lamu_isp_eco3,die_area_um2,27084
-lamu_isp_eco3,excepted_endpoints,1392
-lamu_isp_eco3,exceptions,18
+lamu_isp_eco3,excepted_endpoints,1404
+lamu_isp_eco3,exceptions,19
 lamu_isp_eco3,hold_slack_ns,0.004761
-lamu_isp_eco3,max_delays_ns,0.943
+lamu_isp_eco3,max_delays_ns,1.343
 lamu_isp_eco3,period_ns,0.943
 lamu_isp_eco3,power_mw,109.658
 lamu_isp_eco3,setup_slack_ns,0.006493
