@@ -257,3 +257,38 @@ uncertainty, and rest on the SRAMs' typical-only views, so they are estimates.
      - 0
      - 0 router markers, deck clean
      - SIGNOFF PASS, 31 passed; every own check passed, the six ordered crossings meet 400 ps
+   * - ``order_rebuild``
+     - every database from an empty build in a new checkout: releases 1.0 to 1.2 on eleven threads,
+       ECO 3 on seven (``runs/crossing_order.rst``)
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers
+     - ECO 2 layout dump equal to run ``release_1.2``'s; ECO 3 in five attempts, 40 nets changed
+   * - ``order_eco2_signoff``
+     - ``make signoff-eco2`` with the release bars on that database, on four threads
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - SIGNOFF PASS, 31 passed; every own check passed, the six ordered crossings meet 400 ps
+   * - ``order_eco3_record``
+     - whole sign-off of ``lamu_isp_eco3`` with ``--record`` and the crossing-order bound, on the ECO 3
+       database of ``order_rebuild``
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - SIGNOFF PASS, 30 passed; timing rows of ``lamu_isp_eco3``; the six ordered crossings meet 400
+       ps, worst +9.6 at SS
+   * - ``order_eco3_signoff``
+     - ``make signoff-eco3`` with the release bars on the same databases, crossing-order bound included
+     - +6.5 (routed)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers, deck clean
+     - SIGNOFF PASS, 31 passed; every own check passed, the six ordered crossings meet 400 ps

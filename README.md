@@ -56,6 +56,11 @@ SIGNOFF_CORES=11`).
   The six paths meet the bound at SS, TT and FF in both modes, the worst by 9.7 ps at SS (the core
   reset level, 349.4 ps), and `make crossing-order-case` shows the check failing on all six once
   the bound is taken out.
+- Release 1.2 is signed off a third time on databases rebuilt from an empty `build/` in a new
+  checkout of `2567ad0` (run `order_rebuild`, whose ECO 2 layout dump again equals run
+  `release_1.2`'s): at commit `5963552`, `make signoff-eco2 SIGNOFF_FLAGS=--release FLOW_CORES=4
+  SIGNOFF_CORES=4` reused them and ended **SIGNOFF PASS** for `lamu_isp_eco2` with 31 checks passed
+  and every own check passed (run `order_eco2_signoff`, `runs/crossing_order.rst`).
 
 ECO 3, for release 1.3 (revision 0x0102), is built and signed off on the working build but is not
 yet a release, because its one uninterrupted run from a clean checkout has not been made:
@@ -74,19 +79,30 @@ yet a release, because its one uninterrupted run from a clean checkout has not b
   list and SLVT share, the re-routed nets and the ECO endpoints. The LEF, pin-order and mask
   comparison ran by hand with the commands of `make eco3-compare`, and the power-source check of
   release 1.0, whose input ECO 3 does not change, was not run again.
-- Not done: `make signoff-eco3` in one piece on a clean checkout with the release bars, and `make
-  signoff-eco2` again in that checkout. Release 1.3 gets its commit and its column from that run.
-- `lamu_isp_eco3` does not read the crossing-order bound, and its rows of `runs/signoff.csv` come
-  from before the bound.
+- `lamu_isp_eco3` reads the crossing-order bound in both modes, as `lamu_isp_eco2` does, and
+  `make signoff-eco3` runs the crossing-order check and its failing case on its `signoff` run. On
+  the ECO 3 database rebuilt in run `order_rebuild`, `make record-eco3` at commit `5963552` ended
+  **SIGNOFF PASS** for `lamu_isp_eco3` with 30 checks passed and renewed its rows (run
+  `order_eco3_record`: 19 exceptions, 1,404 excepted endpoints, setup and hold unchanged). The six
+  ordered crossings meet 400 ps at SS, TT and FF in both modes, the worst by 9.6 ps at SS (the core
+  reset level, 349.5 ps, against 9.7 ps in release 1.2), so no repair was needed
+  (`runs/crossing_order.rst`).
+- At commit `1e3496b`, which holds those rows, `make signoff-eco3 SIGNOFF_FLAGS=--release
+  FLOW_CORES=7 SIGNOFF_CORES=11` reused the rebuilt databases, built and read back the ECO 3 views
+  and model pair, and ended **SIGNOFF PASS** for `lamu_isp_eco3` with 31 checks passed, the record
+  check included. Every own check passed, `make crossing-order` with the same six slacks and `make
+  crossing-order-case` failing on all six once the bound is taken out (run `order_eco3_signoff`).
+- Not done: `make signoff-eco3` in one piece on a clean clone with the release bars, with `make
+  signoff-eco2` in the same clone. Release 1.3 gets its commit and its column from that run.
 
 `signoff/pending` is empty. Timing, power and IR figures rest on the SRAMs' typical-only views and
 are estimates.
 
-| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (runs `release_1.2`, `order_signoff`) | ECO 3 (runs `eco3_record`, `eco3_signoff`) |
+| Target | Limit | Release 1.0 (run `release_1.0`) | Release 1.1 (run `release_1.1`) | Release 1.2 (runs `release_1.2`, `order_signoff`, `order_eco2_signoff`) | ECO 3 (runs `eco3_record`, `eco3_signoff`, `order_eco3_record`, `order_eco3_signoff`) |
 |---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV | 943 ps | +6.5 ps (shift +552 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) | +6.5 ps (shift +553 ps) |
 | hold at SS and FF | 0 ps | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS | +4.8 ps at FF, +18.1 ps at SS |
-| ordered crossings into the register side | 400 ps without clock latencies (*Lamu-ISP Specification*, section Control) | not bound | not bound | +9.7 ps at SS, +105.3 ps at TT, +159.9 ps at FF, both modes | not bound |
+| ordered crossings into the register side | 400 ps without clock latencies (*Lamu-ISP Specification*, section Control) | not bound | not bound | +9.7 ps at SS, +105.3 ps at TT, +159.9 ps at FF, both modes | +9.6 ps at SS, +105.3 ps at TT, +159.8 ps at FF, both modes |
 | clock | port-register skew 47.2 ps, clock-pin slew 60 ps | port skew 32.0 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps | port skew 31.4 ps, clock slew 49.1 ps |
 | slew, capacitance and fanout | Liberty's | met in both modes | met in both modes | met in both modes | met in both modes |
 | tile time | 600 cycles | 543 cycles | 543 cycles | 543 cycles | 543 cycles |
@@ -112,7 +128,7 @@ holds the figures of `lamu_isp` from a whole run with `--record` on the closure 
 `lamu_isp_eco1` from one on the ECO database of run `eco1_first`, those of `lamu_isp_eco2` from
 one on the ECO 2 database of run `eco2_second` with the timing rows renewed with the crossing-order
 bound (run `order_record`), and those of `lamu_isp_eco3` from one on the ECO 3
-database of run `eco3_first` (run `eco3_record`). Each release run's figures lie within the record
+database of run `order_rebuild` with the bound (run `order_eco3_record`). Each release run's figures lie within the record
 check's 2% of them. What changes for the SoC between the releases, the integration figures, the port
 arcs and the orientation rules are in *Lamu-ISP Integration Notes*. `runs/eco1.rst` and
 `runs/eco2.rst` give each ECO's cells, nets, chains and slack, `runs/eco3.rst` the edit list, the
@@ -121,10 +137,11 @@ of the model pair.
 
 ### Known weaknesses
 
-- The core reset level meets its 400 ps crossing bound by only 9.7 ps at SS, because it taps the
-  buffered reset net of the whole core (run `order_record`). ECO 3's configuration and the SDC views
-  of release 1.2 leave the bound out, so an SoC that times the block flat must read
-  `flow/constraints/lamu_isp_crossing_order.sdc` after the views (*Lamu-ISP Integration Notes*).
+- The core reset level meets its 400 ps crossing bound by only 9.7 ps at SS in release 1.2 (run
+  `order_record`) and 9.6 ps in ECO 3 (run `order_eco3_record`), because it taps the buffered reset
+  net of the whole core. The SDC views leave the bound out, so an SoC that times the block flat must
+  read `flow/constraints/lamu_isp_crossing_order.sdc` after the views (*Lamu-ISP Integration
+  Notes*).
 - The bench's core-reset pulse lasts one `clk` period, shorter than the five that *Lamu-ISP
   Interface*, section Resets, now requires, and its AXI slave stays in reset through the modelled
   synchronizer and stretch. The hazard of a bridge that leaves reset with `rst_n` is therefore not
@@ -143,9 +160,9 @@ of the model pair.
   hold at the `reg_wdata` pins, whose block nets are the longest (run `pair_second`). The read-back
   compares the output tables at 10 fF only, and the models' `scan_en` arcs and their power were not
   compared with the block. The reset pins' arcs suit only a bound that counts clock latency.
-- ECO 3 is signed off on the working build only. Its stage and views were built incrementally from
-  the release 1.2 database of run `release_1.2`, and `make signoff-eco3` has not run in one piece on
-  a clean checkout, so `make signoff-eco2` has not been repeated in such a checkout either.
+- ECO 3 is not a release. Its databases were rebuilt from an empty `build/` (run `order_rebuild`)
+  and its sign-off runs reused them, but `make signoff-eco3` has not run in one piece on a clean
+  clone with the release bars.
 - ECO 3's scratch router holds every other wire as special wiring, and it does not check
   end-of-line and corner rules against special wiring. The stage finds those markers with the
   router's own rule check after the splice and keeps them out of the next scratch route: run
@@ -262,12 +279,12 @@ the placed database.
 | `make signoff-eco2` | release 1.2: the release 1.0 and 1.1 databases, ECO 2, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco2` and the own checks, failing unless both pass |
 | `make record-eco2` | a whole `signoff` run of `lamu_isp_eco2` that renews its rows of `runs/signoff.csv` |
 | `make eco2-slack` | slack of release 1.1's worst endpoints in the `signoff` runs of both releases, once both have run |
-| `make crossing-order`, `make crossing-order-case` | the six ordered crossings against their 400 ps bound at every mode and corner of the `lamu_isp_eco2` sign-off run; the same check on constraints without the bound, which must fail |
+| `make crossing-order`, `make crossing-order-case` | the six ordered crossings against their 400 ps bound at every mode and corner of a sign-off run, `lamu_isp_eco2`'s unless `ORDER_RUN` and `ORDER_OUT` name another; the same check on constraints without the bound, which must fail |
 | `make eco3-bench`, `make eco3-function` | `signoff` on the testbench of the copy patched for releases 1.1 and 1.3, and with mutants and coverage |
 | `make eco3-route`, `make eco3-final` | ECO 3 on the release 1.2 routed database from its spares, then fill, final report and GDS |
 | `make eco3-pair`, `make eco3-compare`, `make eco3-arcs` | the model pair of ECO 3 and its read-back at every load point and at `scan_en`; LEF and pin order against release 1.2 and the masks that change; the pair's arcs that differ from release 1.2 |
 | `make eco3-endpoints`, `make eco3-rerouted` | slack of every ECO endpoint before routing; the nets whose wires differ from release 1.2 |
-| `make signoff-eco3` | release 1.3: the release 1.0 to 1.2 databases, ECO 3, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco3` and the own checks, failing unless both pass |
+| `make signoff-eco3` | release 1.3: the release 1.0 to 1.2 databases, ECO 3, its views, the model pair and their read-back, the whole `signoff` run of `lamu_isp_eco3` and the own checks, the crossing-order check and its failing case on that run among them, failing unless both pass |
 | `make record-eco3`, `make eco3-slack` | a whole `signoff` run of `lamu_isp_eco3` that renews its rows of `runs/signoff.csv`; slack of release 1.2's worst endpoints and every ECO endpoint in both runs |
 | `make checks` | cell list, SLVT share and floorplan checks |
 | `make scan-shift` | scan shift simulation through all 16 chains |
